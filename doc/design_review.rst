@@ -1,0 +1,194 @@
+Gayal-NSC design review
+=======================
+
+The plan was reviewed before design work began, by reading it against the
+requirements for failures in normal operation, at limits, on errors and on
+mode changes, and by recomputing its budgets. Every finding below comes with
+its failing case, and the plan was fixed for each. A second review of the
+fixed plan found six more cases, and each is fixed in Gayal-NSC interface.
+
+No bench run or flow run has been made yet. The last column names the run
+that is planned to cover each case.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 31 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Packets are stamped with the tick that is current when they drain.
+       With ticks back to back, tick *T* + 1 starts at about E288 of *T*
+       while up to 256 fired neurons of *T* drain until about E551. One
+       tick's packets are then split between *T* + *d* and *T* + 1 + *d*,
+       depending on arbitration.
+     - high
+     - Each fired vector carries the tick that swept it, and the packet is
+       stamped with that tick plus the delay. With ticks back to back a
+       delay of 1 arrives late and 2 is the smallest delivered (Gayal-NSC
+       interface, Neurons).
+     - bench run workload, planned
+   * - 2
+     - Synchronous resets sit behind closed clock gates. No operations are
+       sent during a core reset, so the root, membrane, addend and
+       configuration gates stay closed and their flops see no reset edge.
+       Membranes keep a partial sum after a reset in mid-tick and are
+       unknown after power-up, so ``north_fire_valid`` and
+       ``spike_out_valid`` are unknown.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset, the tile
+       root gate included. The minimum reset length covers the
+       synchronizer, the tile reset register, the gate latch and one gated
+       edge.
+     - four-state reset simulation, planned; bench run resets, planned
+   * - 3
+     - ``north_fire`` uses valid/ready with a registered ready. The tile
+       sees ready a cycle late, so a tile that requests alone has its index
+       granted twice, and a ready that falls after a grant loses the next
+       index.
+     - medium
+     - The tile sends on credits. A three-entry buffer for each tile in
+       the north spine covers the registered round trip and returns one
+       credit for each entry taken.
+     - bench run fire_credit, planned
+   * - 4
+     - A spike accepted in the cycle before its slot read is lost without
+       being counted. Its masked write lands beside the read, the read
+       returns the old word and the clear erases the bit.
+     - medium
+     - ``spike_in_ready`` is low from as many cycles before each slot read
+       as the spike-in path has registers, through the clear.
+     - bench run tick_edge, planned
+   * - 5
+     - The update rate measured from the first to the last membrane update,
+       sweep included, gives 228 or 114 on the planned workload, not 256.
+     - medium
+     - The rate is row operations times 256 over the cycles from the first
+       to the last row update of a fully loaded tick (E7 to E262).
+     - bench run workload, planned
+   * - 6
+     - Late packets are checked only against the tick in progress. A
+       packet for *T* + 2 held back by the router arrives after *T* + 3 has
+       started and is written into slot *T* + 2 modulo 64, to be integrated
+       63 ticks late.
+     - medium
+     - Only delivery ticks 1 to 32 ahead are stored, and all others are
+       dropped and counted. Target delays are 1 to 31. The second review
+       moved the reference of this window (row 3 below).
+     - bench run window, planned
+   * - 7
+     - A tick is dropped when one is already pending. With the router
+       stalled for three tick periods the core's tick number falls one
+       behind the mesh until reset, so every packet it sends or receives is
+       one tick off.
+     - medium
+     - The tick number follows ``tick_in`` exactly. A ``tick_in`` that
+       finds a tick pending skips the pending one, whose slot is read and
+       cleared without integration and counted.
+     - bench run backpressure, planned
+   * - 8
+     - A fabric reset alone while an access waits for the tick gap. The
+       core finishes the old read about 300 cycles later and acknowledges
+       it while the first access after the reset is requesting, so that
+       write completes with OKAY and never takes effect.
+     - medium
+     - The access port watches its synchronized request for the whole
+       access and drops the access without acknowledge when the request
+       falls. An interrupted access may or may not take effect (Gayal-NSC
+       interface, Resets).
+     - bench run fabric_reset, planned
+   * - 9
+     - A tile of 46 x 93 um at 58% holds 2,480 um2 of cells, or 0.113 um2
+       for each of 22,000 cells. Its 3,200 scan flops and 19,000 other
+       cells need about 2,860 um2.
+     - medium
+     - Tiles are planned at about 50 x 100 um and the core at about
+       470 x 260 um. The floorplan script derives tile size, outline and
+       bump map from the synthesized area.
+     - first synthesis and the floorplan script's utilization report,
+       planned
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 31 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A credit returned after a tile's root clock gate has closed is lost.
+       The tile never regains it and the core hangs.
+     - medium-high
+     - The root gate stays open while any credit is out, as well as while
+       an operation, fired neuron or output is outstanding.
+     - bench run fire_credit, planned
+   * - 2
+     - With ticks back to back there is no gap between ticks, so an AHB
+       access to the crossbar, the types or the neurons can wait forever
+       and the bus hangs.
+     - medium-high
+     - At most one waiting access is served after each tick's last sweep,
+       and the pending tick's slot read is held back until it has been
+       served. The wait is bounded by about one tick (Gayal-NSC interface,
+       Table accesses and ticks).
+     - bench run access_gap, planned
+   * - 3
+     - The acceptance window lets spikes into a slot that has already been
+       read, because the tick was skipped or its slot was read while the
+       previous sweep still ran. Those spikes are integrated 64 ticks late.
+     - medium
+     - The window counts from R, the newest tick whose slot has been read
+       and cleared (Gayal-NSC interface, Spike acceptance).
+     - bench run window, planned
+   * - 4
+     - Spikes accepted while the core is disabled stay in their slots and
+       are integrated 64 ticks late.
+     - medium
+     - Every ``tick_in`` with ``CTRL.ENABLE`` at 0 reads and clears its
+       slot as a skipped tick.
+     - bench run disabled, planned
+   * - 5
+     - A reset on one side of the AHB crossing changes the held address or
+       data while the other side still sees a valid request or
+       acknowledge, and captures the changed value.
+     - medium
+     - The held address, write-data and read-data registers have no reset
+       and hold their value in reset. The minimum reset length covers the
+       other side's withdrawal (Gayal-NSC interface, Resets).
+     - bench runs resets and fabric_reset, planned
+   * - 6
+     - After a core reset alone the core's tick number starts at 0 and no
+       longer matches the mesh.
+     - medium
+     - ``TICK`` is loadable and takes effect at the next ``tick_in`` that
+       finds ``CTRL.ENABLE`` at 0. Until it has been loaded every spike is
+       dropped and counted (Gayal-NSC interface, Loading the tick number).
+     - bench run tick_load, planned
+
+Checked without a fault
+-----------------------
+
+The reviews also recomputed these and found them sound. They are design
+estimates, and the runs above will measure them.
+
+- Latencies of 7 cycles from slot read to membrane (limit 8) and 3 from the
+  south port (limit 4), and a full tick of 295 cycles (limit 300).
+- The crossbar read path at about 310 ps of 882 ps (an estimate from the
+  macro's typical model), the row wire to the farthest tile at about
+  400 ps and the walk loop at about 690 ps. The tightest path is the
+  sweep's add, compare and load at about 800 ps with RVT cells.
+- The port budgets, the IR split of 0.6% for the tile and 1.8% for the core
+  (2.4% at the workload's power), and a gated share of about 97%.
+- A fire drain of at most 256 cycles a tick with two fired vectors, and scan
+  shift with every gate's test enable on ``scan_en``.

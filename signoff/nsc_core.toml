@@ -1,0 +1,27 @@
+include = "signoff/nsc_core.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/nsc_core/results/1_synth.v"
+odb = "build/nsc_core/results/6_final.odb"
+gds = "build/nsc_core/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nsc_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nsc_core_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
