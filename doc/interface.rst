@@ -110,8 +110,9 @@ of three ways:
   pending (waiting for the tick in progress). It is counted in the same way.
 
 At most one tick is in progress and at most one is pending. A pending tick
-starts as soon as the tick in progress has issued its last sweep, after any
-waiting table access (see Table accesses and ticks).
+starts so that its first row follows the last sweep operation of the tick in
+progress, so its slot read comes a few cycles before that sweep ends. A
+waiting table access goes first (see Table accesses and ticks).
 
 Spike acceptance
 ----------------
@@ -254,7 +255,9 @@ Address   Name          Kind  Contents
                               7 reserved; fields reset to 0
 ========  ============  ====  ================================================
 
-Counters marked ``rc`` are 32 bits, wrap, and are cleared by any write.
+Counters marked ``rc`` are 32 bits, wrap, and are cleared by any write. A
+clear wins over an increment in the same cycle, so that event is not
+counted.
 ``TICK_CYCLES`` keeps the largest value since it was cleared. Signed fields
 read back sign-extended to 32 bits, and a write takes the low bits of the
 word. Unused register bits read 0. The crossbar rows and target entries are

@@ -6,7 +6,7 @@ module nsc_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R cell (
+  ICGx1_ASAP7_75t_R icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -1,0 +1,193 @@
+// North spine arbiter: fire buffers of the tiles, credits, round-robin drain and target table port.
+module nsc_fire_arbiter (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic [7:0]  fire_valid,
+  input  logic [4:0]  fire_neuron [8],
+  input  logic [5:0]  fire_tick [8],
+  output logic [7:0]  fire_ready,
+  input  logic        drain_space,          // room behind the table read
+  output logic        entry_valid,          // target entry on ram_read_data
+  output logic [5:0]  entry_tick,
+  input  logic        target_valid,
+  input  logic        target_write,
+  input  logic [7:0]  target_index,
+  input  logic [31:0] target_wdata,
+  output logic        target_done,
+  output logic [31:0] target_rdata,
+  output logic        ram_enable,
+  output logic        ram_write_enable,
+  output logic [7:0]  ram_address,
+  output logic [31:0] ram_write_data,
+  input  logic [31:0] ram_read_data
+);
+
+  // FIRE BUFFERS
+  // Three entries for each tile hold every fired neuron that the tile's
+  // three credits allow, so a buffer never overflows.
+  logic [1:0]  write_pointer [8];
+  logic [1:0]  read_pointer [8];
+  logic [1:0]  count [8];
+  logic [10:0] head [8];
+  logic [7:0]  request;
+  logic [7:0]  grant;
+
+  for (genvar t = 0; t < 8; t++) begin : g_buffer
+    logic [10:0] entry [3];
+
+    for (genvar e = 0; e < 3; e++) begin : g_entry
+      logic        entry_clk;
+      logic [10:0] stored;
+
+      nsc_clock_gate entry_gate (
+        .clk         (clk),
+        .enable      (rst | fire_valid[t] & write_pointer[t] == 2'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (rst) begin
+          stored <= '0;
+        end else begin
+          stored <= {fire_tick[t], fire_neuron[t]};
+        end
+      end
+
+      assign entry[e] = stored;
+    end
+
+    always_comb begin
+      case (read_pointer[t])
+        2'd1:    head[t] = entry[1];
+        2'd2:    head[t] = entry[2];
+        default: head[t] = entry[0];
+      endcase
+    end
+
+    assign request[t] = count[t] != 2'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer[t] <= '0;
+        read_pointer[t]  <= '0;
+        count[t]         <= '0;
+        fire_ready[t]    <= 1'b0;
+      end else begin
+        if (fire_valid[t]) begin
+          write_pointer[t] <= write_pointer[t] == 2'd2 ? 2'd0 : write_pointer[t] + 2'd1;
+        end
+        if (grant[t]) begin
+          read_pointer[t] <= read_pointer[t] == 2'd2 ? 2'd0 : read_pointer[t] + 2'd1;
+        end
+        count[t]      <= count[t] + 2'(fire_valid[t]) - 2'(grant[t]);
+        fire_ready[t] <= grant[t];
+      end
+    end
+  end
+
+  // TARGET ACCESS
+  // A register access takes the macro for one cycle and the drain waits.
+  logic target_issued;
+  logic target_now;
+  logic target_reading;
+
+  assign target_now = target_valid & ~target_issued;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      target_issued  <= 1'b0;
+      target_reading <= 1'b0;
+      target_done    <= 1'b0;
+    end else begin
+      target_issued  <= target_valid & (target_issued | target_now);
+      target_reading <= target_now;
+      target_done    <= target_reading;
+    end
+  end
+
+  logic rdata_clk;
+
+  nsc_clock_gate rdata_gate (
+    .clk         (clk),
+    .enable      (rst | target_reading),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (rst) begin
+      target_rdata <= '0;
+    end else begin
+      target_rdata <= ram_read_data;
+    end
+  end
+
+  // ROUND ROBIN
+  // The search starts at the tile after the last one granted.
+  logic [2:0]  last;
+  logic [15:0] doubled;
+  logic [15:0] rotated;
+  logic [7:0]  rotated_grant;
+  logic        drain;
+  logic [2:0]  winner;
+
+  assign drain   = drain_space & ~target_now & |request;
+  assign doubled = {request, request};
+  assign rotated = doubled >> (4'(last) + 4'd1);
+
+  always_comb begin
+    rotated_grant = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (rotated[i]) begin
+        rotated_grant = '0;
+        rotated_grant[i] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    grant  = '0;
+    winner = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (rotated_grant[i]) begin
+        winner = last + 3'(i) + 3'd1;
+      end
+    end
+    if (drain) begin
+      grant[winner] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last <= 3'd7;
+    end else if (drain) begin
+      last <= winner;
+    end
+  end
+
+  // TABLE READ
+  logic [10:0] winner_head;
+
+  assign winner_head = head[winner];
+
+  assign ram_enable       = target_now | drain;
+  assign ram_write_enable = target_now & target_write;
+  assign ram_address      = target_now ? target_index : {winner, winner_head[4:0]};
+  assign ram_write_data   = target_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+      entry_tick  <= '0;
+    end else begin
+      entry_valid <= drain;
+      if (drain) begin
+        entry_tick <= winner_head[10:5];
+      end
+    end
+  end
+
+endmodule
