@@ -169,10 +169,10 @@ tick ``T`` from one tile leave before any of its packets from tick ``T+1``.
 The order between tiles is free.
 
 With ticks back to back, the fired neurons of tick ``T`` drain while tick
-``T+1`` starts. A receiving core has then already read slot ``T+1``, so a
-packet with a delay of 1 arrives late and is dropped there. A delay of 2 is
-the smallest that is delivered under full load. A delay of 0 is never
-delivered.
+``T+1`` starts. A packet with a delay of 1 that reaches a receiving core
+after that core has read slot ``T+1`` is late and is dropped there, and under
+full load most of them do. A delay of 2 is the smallest that is always
+delivered under full load. A delay of 0 is never delivered.
 
 Each tile holds two fired vectors. A sweep needs a vector that has drained.
 When the north link stalls long enough for both vectors of a tile to hold
