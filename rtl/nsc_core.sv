@@ -46,6 +46,31 @@ module nsc_core
     .rst         (fab_rst)
   );
 
+  // UNIT RESETS
+  // Each unit takes its own registered copy of the core reset, so that no
+  // net drives thousands of loads. The keep attribute stops synthesis from
+  // merging the copies back into one.
+  logic registers_rst;
+  logic spike_in_rst;
+  logic scheduler_rst;
+  logic sequencer_rst;
+  logic crossbar_rst;
+  logic types_rst;
+  logic arbiter_rst;
+  logic spike_out_rst;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    registers_rst <= core_rst;
+    spike_in_rst  <= core_rst;
+    scheduler_rst <= core_rst;
+    sequencer_rst <= core_rst;
+    crossbar_rst  <= core_rst;
+    types_rst     <= core_rst;
+    arbiter_rst   <= core_rst;
+    spike_out_rst <= core_rst;
+  end
+
   // AHB-LITE PORT AND CROSSING
   logic        request;
   logic [15:0] request_address;
@@ -141,7 +166,7 @@ module nsc_core
 
   nsc_registers registers (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (registers_rst),
     .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),
@@ -209,7 +234,7 @@ module nsc_core
 
   nsc_spike_in spike_in (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (spike_in_rst),
     .scan_en        (scan_en),
     .spike_in_valid (spike_in_valid),
     .spike_in_ready (spike_in_ready),
@@ -225,7 +250,7 @@ module nsc_core
 
   nsc_scheduler scheduler (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (scheduler_rst),
     .scan_en           (scan_en),
     .spike_valid       (spike_valid),
     .spike_slot        (spike_slot),
@@ -283,7 +308,7 @@ module nsc_core
 
   nsc_sequencer sequencer (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (sequencer_rst),
     .scan_en           (scan_en),
     .tick_in           (tick_in),
     .enable            (enable),
@@ -347,7 +372,7 @@ module nsc_core
 
   nsc_crossbar crossbar (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (crossbar_rst),
     .scan_en          (scan_en),
     .row_read         (row_read),
     .stage_load       (stage_load),
@@ -379,7 +404,7 @@ module nsc_core
 
   nsc_axon_types axon_types (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (types_rst),
     .scan_en      (scan_en),
     .row_read     (row_read),
     .axon         (axon),
@@ -400,6 +425,7 @@ module nsc_core
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     // One reset register beside each tile.
+    (* keep *)
     always_ff @(posedge core_clk) begin
       tile_rst[t] <= core_rst;
     end
@@ -440,7 +466,7 @@ module nsc_core
 
   nsc_fire_arbiter fire_arbiter (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (arbiter_rst),
     .scan_en          (scan_en),
     .fire_valid       (fire_valid),
     .fire_neuron      (fire_neuron),
@@ -473,7 +499,7 @@ module nsc_core
 
   nsc_spike_out spike_out (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (spike_out_rst),
     .scan_en         (scan_en),
     .entry_valid     (entry_valid),
     .entry_tick      (entry_tick),

@@ -125,57 +125,109 @@ module nsc_fire_arbiter (
   end
 
   // ROUND ROBIN
-  // The search starts at the tile after the last one granted.
-  logic [2:0]  last;
-  logic [15:0] doubled;
-  logic [15:0] rotated;
-  logic [7:0]  rotated_grant;
-  logic        drain;
+  // A registered mask marks the tiles above the last grant, so the search
+  // needs no rotation. The lowest request under the mask wins, or else the
+  // lowest request of all.
+  logic [7:0]  after_last;
+  logic [7:0]  upper;
+  logic [7:0]  upper_below;
+  logic [7:0]  request_below;
+  logic [7:0]  choice;
+  logic [7:0]  choice_above;
   logic [2:0]  winner;
+  logic [10:0] winner_head;
+  logic        take;
 
-  assign drain   = drain_space & ~target_now & |request;
-  assign doubled = {request, request};
-  assign rotated = doubled >> (4'(last) + 4'd1);
+  assign upper = request & after_last;
 
+  // Prefix OR in three levels: bit i is set when a lower bit is.
   always_comb begin
-    rotated_grant = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (rotated[i]) begin
-        rotated_grant = '0;
-        rotated_grant[i] = 1'b1;
-      end
-    end
+    upper_below   = upper;
+    upper_below   = upper_below | upper_below << 1;
+    upper_below   = upper_below | upper_below << 2;
+    upper_below   = upper_below | upper_below << 4;
+    upper_below   = upper_below << 1;
+    request_below = request;
+    request_below = request_below | request_below << 1;
+    request_below = request_below | request_below << 2;
+    request_below = request_below | request_below << 4;
+    request_below = request_below << 1;
+  end
+
+  assign choice = |upper ? upper & ~upper_below : request & ~request_below;
+
+  // The tiles above the winner form the next mask.
+  always_comb begin
+    choice_above = choice;
+    choice_above = choice_above | choice_above << 1;
+    choice_above = choice_above | choice_above << 2;
+    choice_above = choice_above | choice_above << 4;
+    choice_above = choice_above << 1;
   end
 
   always_comb begin
-    grant  = '0;
-    winner = '0;
+    winner      = '0;
+    winner_head = '0;
     for (int i = 0; i < 8; i++) begin
-      if (rotated_grant[i]) begin
-        winner = last + 3'(i) + 3'd1;
-      end
-    end
-    if (drain) begin
-      grant[winner] = 1'b1;
+      winner      = winner | 3'(i) & {3{choice[i]}};
+      winner_head = winner_head | head[i] & {11{choice[i]}};
     end
   end
+
+  assign grant = choice & {8{take}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last <= 3'd7;
-    end else if (drain) begin
-      last <= winner;
+      after_last <= '0;
+    end else if (take) begin
+      after_last <= choice_above;
+    end
+  end
+
+  // DRAIN REGISTER
+  // The granted entry waits here one cycle, so the table address comes from
+  // a register. It is read when the spike-out side has room and no register
+  // access holds the macro, and the next grant can refill it in that cycle.
+  logic        drain_valid;
+  logic [2:0]  drain_tile;
+  logic [10:0] drain_entry;
+  logic        drain_read;
+  logic        drain_clk;
+
+  assign drain_read = drain_valid & drain_space & ~target_now;
+  assign take       = |request & (~drain_valid | drain_read);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_valid <= 1'b0;
+    end else if (take) begin
+      drain_valid <= 1'b1;
+    end else if (drain_read) begin
+      drain_valid <= 1'b0;
+    end
+  end
+
+  nsc_clock_gate drain_gate (
+    .clk         (clk),
+    .enable      (rst | take),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    if (rst) begin
+      drain_tile  <= '0;
+      drain_entry <= '0;
+    end else begin
+      drain_tile  <= winner;
+      drain_entry <= winner_head;
     end
   end
 
   // TABLE READ
-  logic [10:0] winner_head;
-
-  assign winner_head = head[winner];
-
-  assign ram_enable       = target_now | drain;
+  assign ram_enable       = target_now | drain_read;
   assign ram_write_enable = target_now & target_write;
-  assign ram_address      = target_now ? target_index : {winner, winner_head[4:0]};
+  assign ram_address      = target_now ? target_index : {drain_tile, drain_entry[4:0]};
   assign ram_write_data   = target_wdata;
 
   always_ff @(posedge clk) begin
@@ -183,9 +235,9 @@ module nsc_fire_arbiter (
       entry_valid <= 1'b0;
       entry_tick  <= '0;
     end else begin
-      entry_valid <= drain;
-      if (drain) begin
-        entry_tick <= winner_head[10:5];
+      entry_valid <= drain_read;
+      if (drain_read) begin
+        entry_tick <= drain_entry[10:5];
       end
     end
   end

@@ -55,38 +55,42 @@ module nsc_scheduler (
   end
 
   // SPIKE COUNT
-  // Eight 32-bit counts are registered behind the macro output, then summed.
-  logic [5:0] partial [8];
+  // A skipped slot's count has no deadline, so it is summed over three
+  // registered steps: sixteen 16-bit counts behind the macro output, then
+  // four sums of four, then the total.
+  logic [4:0] partial [16];
+  logic [6:0] quarter [4];
   logic       partial_valid;
+  logic       quarter_valid;
   logic       partial_clk;
+  logic       quarter_clk;
+  logic       sum_clk;
 
-  function automatic logic [5:0] count_ones (input logic [31:0] word);
-    logic [1:0] level1 [16];
-    logic [2:0] level2 [8];
-    logic [3:0] level3 [4];
-    logic [4:0] level4 [2];
-    for (int i = 0; i < 16; i++) begin
+  function automatic logic [4:0] count_ones (input logic [15:0] word);
+    logic [1:0] level1 [8];
+    logic [2:0] level2 [4];
+    logic [3:0] level3 [2];
+    for (int i = 0; i < 8; i++) begin
       level1[i] = {1'b0, word[2*i]} + {1'b0, word[2*i+1]};
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 4; i++) begin
       level2[i] = {1'b0, level1[2*i]} + {1'b0, level1[2*i+1]};
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 2; i++) begin
       level3[i] = {1'b0, level2[2*i]} + {1'b0, level2[2*i+1]};
     end
-    for (int i = 0; i < 2; i++) begin
-      level4[i] = {1'b0, level3[2*i]} + {1'b0, level3[2*i+1]};
-    end
-    return {1'b0, level4[0]} + {1'b0, level4[1]};
+    return {1'b0, level3[0]} + {1'b0, level3[1]};
   endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
       partial_valid <= 1'b0;
+      quarter_valid <= 1'b0;
       spikes_valid  <= 1'b0;
     end else begin
       partial_valid <= count_valid;
-      spikes_valid  <= partial_valid;
+      quarter_valid <= partial_valid;
+      spikes_valid  <= quarter_valid;
     end
   end
 
@@ -98,28 +102,35 @@ module nsc_scheduler (
   );
 
   always_ff @(posedge partial_clk) begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       if (rst) begin
         partial[i] <= '0;
       end else begin
-        partial[i] <= count_ones(read_data[32*i +: 32]);
+        partial[i] <= count_ones(read_data[16*i +: 16]);
       end
     end
   end
 
-  logic [8:0] sum;
-  logic       sum_clk;
+  nsc_clock_gate quarter_gate (
+    .clk         (clk),
+    .enable      (rst | partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (quarter_clk)
+  );
 
-  always_comb begin
-    sum = '0;
-    for (int i = 0; i < 8; i++) begin
-      sum = sum + 9'(partial[i]);
+  always_ff @(posedge quarter_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (rst) begin
+        quarter[i] <= '0;
+      end else begin
+        quarter[i] <= 7'(6'(partial[4*i]) + 6'(partial[4*i+1])) + 7'(6'(partial[4*i+2]) + 6'(partial[4*i+3]));
+      end
     end
   end
 
   nsc_clock_gate sum_gate (
     .clk         (clk),
-    .enable      (rst | partial_valid),
+    .enable      (rst | quarter_valid),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -128,7 +139,7 @@ module nsc_scheduler (
     if (rst) begin
       spikes <= '0;
     end else begin
-      spikes <= sum;
+      spikes <= 9'(8'(quarter[0]) + 8'(quarter[1])) + 9'(8'(quarter[2]) + 8'(quarter[3]));
     end
   end
 

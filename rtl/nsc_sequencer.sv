@@ -254,88 +254,95 @@ module nsc_sequencer
   assign ready_next  = (cleared | clear_index == 6'd63) & read_phase_next != 2'd1 & read_phase_next != 2'd2;
 
   // ACTIVE VECTOR AND WALK
-  // Four groups of 64 axons, each with a registered non-empty flag, so that
-  // one cycle finds the lowest active axon and clears it.
-  logic         active_load;
-  logic [255:0] active;
-  logic [3:0]   group_busy;
-  logic [63:0]  lowest [4];
-  logic [3:0]   more;
-  logic [5:0]   lowest_index [4];
-  logic [3:0]   selected;
-  logic         walk_step;
-  logic [7:0]   walk_axon;
+  // The vector is held as 32 bytes, each with a registered non-empty flag.
+  // The flags alone pick the lowest busy byte while every byte finds its own
+  // lowest bit and whether more remain, so one cycle issues an axon and
+  // clears its bit.
+  logic        active_load;
+  logic [31:0] byte_busy;
+  logic [31:0] byte_below;
+  logic [31:0] byte_more;
+  logic [31:0] selected;
+  logic [31:0] taken;
+  logic [2:0]  bit_index [32];
+  logic        any_busy;
+  logic        walk_step;
+  logic [7:0]  walk_axon;
 
   assign active_load = read_phase == 2'd3 & read_processed;
-  assign walk_step   = walking & |group_busy;
+  assign any_busy    = |byte_busy;
+  assign walk_step   = walking & any_busy;
 
-  for (genvar g = 0; g < 4; g++) begin : g_group
-    logic [63:0] bits;
-    logic [63:0] below;
-    logic [63:0] stored;
-    logic        group_clk;
+  for (genvar b = 0; b < 32; b++) begin : g_byte
+    logic [7:0] bits;
+    logic [7:0] below;
+    logic [7:0] lowest;
+    logic       byte_clk;
 
-    assign bits = active[64*g +: 64];
-
-    // Prefix OR in six levels: below[i] is set when a lower bit of the group is.
+    // Prefix OR in three levels: below[i] is set when a lower bit is.
     always_comb begin
       below = bits;
       below = below | below << 1;
       below = below | below << 2;
       below = below | below << 4;
-      below = below | below << 8;
-      below = below | below << 16;
-      below = below | below << 32;
       below = below << 1;
     end
 
-    assign lowest[g] = bits & ~below;
-    assign more[g]   = |(bits & below);
+    assign lowest       = bits & ~below;
+    assign byte_more[b] = |(bits & below);
 
     always_comb begin
-      lowest_index[g] = '0;
-      for (int i = 0; i < 64; i++) begin
-        lowest_index[g] = lowest_index[g] | 6'(i) & {6{lowest[g][i]}};
+      bit_index[b] = '0;
+      for (int i = 0; i < 8; i++) begin
+        bit_index[b] = bit_index[b] | 3'(i) & {3{lowest[i]}};
       end
     end
 
-    nsc_clock_gate group_gate (
+    nsc_clock_gate byte_gate (
       .clk         (clk),
-      .enable      (rst | active_load | walk_step & selected[g]),
+      .enable      (rst | active_load | taken[b]),
       .test_enable (scan_en),
-      .gated_clk   (group_clk)
+      .gated_clk   (byte_clk)
     );
 
-    always_ff @(posedge group_clk) begin
+    always_ff @(posedge byte_clk) begin
       if (active_load) begin
-        stored <= read_data[64*g +: 64];
+        bits <= read_data[8*b +: 8];
       end else begin
-        stored <= bits & ~lowest[g];
+        bits <= bits & ~lowest;
       end
     end
-
-    assign active[64*g +: 64] = stored;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        group_busy[g] <= 1'b0;
+        byte_busy[b] <= 1'b0;
       end else if (active_load) begin
-        group_busy[g] <= |read_data[64*g +: 64];
-      end else if (walk_step & selected[g]) begin
-        group_busy[g] <= more[g];
+        byte_busy[b] <= |read_data[8*b +: 8];
+      end else if (taken[b]) begin
+        byte_busy[b] <= byte_more[b];
       end
     end
   end
 
+  // Prefix OR over the byte flags in five levels.
   always_comb begin
-    selected  = '0;
+    byte_below = byte_busy;
+    byte_below = byte_below | byte_below << 1;
+    byte_below = byte_below | byte_below << 2;
+    byte_below = byte_below | byte_below << 4;
+    byte_below = byte_below | byte_below << 8;
+    byte_below = byte_below | byte_below << 16;
+    byte_below = byte_below << 1;
+  end
+
+  // A selected byte is always busy, so walking alone qualifies it.
+  assign selected = byte_busy & ~byte_below;
+  assign taken    = selected & {32{walking}};
+
+  always_comb begin
     walk_axon = '0;
-    for (int g = 3; g >= 0; g--) begin
-      if (group_busy[g]) begin
-        selected      = '0;
-        selected[g]   = 1'b1;
-        walk_axon     = {2'(g), lowest_index[g]};
-      end
+    for (int b = 0; b < 32; b++) begin
+      walk_axon = walk_axon | {5'(b), bit_index[b]} & {8{selected[b]}};
     end
   end
 
@@ -345,7 +352,7 @@ module nsc_sequencer
   logic       walk_open;
   logic [5:0] tick_active;
 
-  assign sweep_first = walking & ~|group_busy & holdoff == 4'd0 & ~|busy_seen;
+  assign sweep_first = walking & ~any_busy & holdoff == 4'd0 & ~|busy_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -365,7 +372,7 @@ module nsc_sequencer
       end else if (sweep_first) begin
         walking <= 1'b0;
       end
-      if (walking & ~|group_busy) begin
+      if (walking & ~any_busy) begin
         walk_open <= 1'b0;
       end
       if (sweep_first) begin
@@ -419,28 +426,43 @@ module nsc_sequencer
     end
   end
 
-  logic result_clk;
+  // Each result has its own gate, so that the end of the walk, which comes
+  // late from the byte flags, reaches only the gate enables.
+  logic row_done;
+  logic tick_result_clk;
+  logic row_result_clk;
 
-  nsc_clock_gate result_gate (
+  assign row_done = walking & walk_open & ~any_busy;
+
+  nsc_clock_gate tick_result_gate (
     .clk         (clk),
-    .enable      (rst | sweep_first | walking & walk_open & ~|group_busy),
+    .enable      (rst | sweep_first),
     .test_enable (scan_en),
-    .gated_clk   (result_clk)
+    .gated_clk   (tick_result_clk)
   );
 
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge tick_result_clk) begin
     if (rst) begin
-      tick_cycles    <= '0;
+      tick_cycles <= '0;
+    end else begin
+      tick_cycles <= timer + SWEEP_TO_UPDATE;
+    end
+  end
+
+  nsc_clock_gate row_result_gate (
+    .clk         (clk),
+    .enable      (rst | row_done),
+    .test_enable (scan_en),
+    .gated_clk   (row_result_clk)
+  );
+
+  always_ff @(posedge row_result_clk) begin
+    if (rst) begin
       row_operations <= '0;
       row_cycles     <= '0;
     end else begin
-      if (sweep_first) begin
-        tick_cycles <= timer + SWEEP_TO_UPDATE;
-      end
-      if (walking & walk_open & ~|group_busy) begin
-        row_operations <= row_count;
-        row_cycles     <= row_count == 9'd0 ? 9'd0 : timer[8:0] - row_first;
-      end
+      row_operations <= row_count;
+      row_cycles     <= row_count == 9'd0 ? 9'd0 : timer[8:0] - row_first;
     end
   end
 
@@ -450,7 +472,7 @@ module nsc_sequencer
       row_valid         <= 1'b0;
     end else begin
       tick_cycles_valid <= sweep_first;
-      row_valid         <= walking & walk_open & ~|group_busy;
+      row_valid         <= row_done;
     end
   end
 
