@@ -7,6 +7,7 @@ module nsc_core_tb;
   localparam logic [7:0] OP_TICK           = 8'h01;
   localparam logic [7:0] OP_SPIKE          = 8'h02;
   localparam logic [7:0] OP_SPIKE_BURST    = 8'h03;
+  localparam logic [7:0] OP_SPIKE_MASK     = 8'h04;
   localparam logic [7:0] OP_WRITE          = 8'h10;
   localparam logic [7:0] OP_READ           = 8'h11;
   localparam logic [7:0] OP_TRANSFER       = 8'h12;
@@ -49,7 +50,7 @@ module nsc_core_tb;
   localparam logic [15:0] ADDR_XBAR_STAGE = 16'h0060;
   localparam logic [15:0] ADDR_TARGET     = 16'h0400;
 
-  localparam int EVENTS  = 4096;
+  localparam int EVENTS  = 16384;
   localparam int PACKETS = 4096;
   localparam real FAB_PERIOD = 2.0;
 
@@ -774,6 +775,9 @@ module nsc_core_tb;
       if (k == special) begin
         value = value & word[63:32] | word[31:0];
       end
+      if (word[144 + k]) begin
+        value = 32'hFFFFFFFF;
+      end
       simple_access(OP_WRITE, ADDR_XBAR_STAGE + 16'(4 * k), value, 16'd0, 32'd0);
       if (i >= 8 && (i - 8) % changes == changes - 1) begin
         simple_access(OP_WRITE, ADDR_XBAR_CMD, 32'h100 | 32'((int'(word[135:128]) + ((i - 8) / changes) * stride) & 255), 16'd0, 32'd0);
@@ -986,6 +990,13 @@ module nsc_core_tb;
         end
         OP_SPIKE: begin
           spike_queue.push_back({1'b0, word[79:64]});
+        end
+        OP_SPIKE_MASK: begin
+          for (int i = 0; i < 32; i++) begin
+            if (word[64 + i]) begin
+              spike_queue.push_back({1'b0, 2'b00, word[117:112], word[135:128] + 8'(i)});
+            end
+          end
         end
         OP_SPIKE_BURST: begin
           for (int i = 0; i < int'(word[111:96]); i++) begin

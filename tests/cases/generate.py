@@ -16,6 +16,7 @@ OP_END = 0x00
 OP_TICK = 0x01
 OP_SPIKE = 0x02
 OP_SPIKE_BURST = 0x03
+OP_SPIKE_MASK = 0x04
 OP_WRITE = 0x10
 OP_READ = 0x11
 OP_TRANSFER = 0x12
@@ -319,6 +320,22 @@ class Script:
             self.spikes.append((low, low + 24 + count // 8, tick % 64, self.epoch))
         self.emit(OP_SPIKE_BURST, small=stride, medium=count, data=(tick % 64) << 8 | first, second=mask)
 
+    def spike_mask(self, tick, base, mask):
+        """Spikes for axons base + i where bit i of mask is set, sent as one event."""
+        for i in range(32):
+            if mask >> i & 1:
+                self.model.spike((tick % 64) << 8 | (base + i) & 0xFF)
+                low = max(self.now, self.spike_free)
+                self.spike_free = low + 1
+                self.spikes.append((low, low + 24 + bin(mask).count("1") // 8, tick % 64, self.epoch))
+        self.emit(OP_SPIKE_MASK, address=base, small=tick % 64, data=mask)
+
+    def spike_vector(self, tick, vector):
+        for base in range(0, 256, 32):
+            mask = vector >> base & nsc.WORD_MASK
+            if mask:
+                self.spike_mask(tick, base, mask)
+
     def wait_spikes(self):
         """Every spike so far is taken before anything scripted after this."""
         self.emit(OP_WAIT_SPIKES)
@@ -392,13 +409,17 @@ class Script:
             self.model.write(base + 4 * stride * i, value & nsc.WORD_MASK)
         self.emit(OP_SERIES, address=base, small=stride, medium=count, data=seed, second=low, mask=span)
 
-    def row_series(self, first, count, stride=1, density=ROWS_HALF, word=0, keep=nsc.WORD_MASK, force=0, changes=1):
-        """Rows that share staging words: all eight words first, then new words for each row."""
+    def row_series(self, first, count, stride=1, density=ROWS_HALF, word=0, keep=nsc.WORD_MASK, force=0, changes=1, ones=0):
+        """Rows that share staging words: all eight words first, then new words for each row.
+
+        Staging word k is all ones in every row when bit k of ones is set."""
         seed = self.random.getrandbits(32) | 1
         generator = Xorshift(seed)
 
         def stage(k):
             value = (generator.word(density) & keep | force) if k == word else generator.word(density)
+            if ones >> k & 1:
+                value = nsc.WORD_MASK
             self.model.write(nsc.XBAR_STAGE + 4 * k, value)
 
         for k in range(8):
@@ -408,7 +429,7 @@ class Script:
                 for _ in range(changes):
                     stage(generator.next() % 8)
             self.model.write(nsc.XBAR_CMD, 0x100 | ((first + i * stride) & 0xFF))
-        self.emit(OP_ROW_SERIES, address=first, control=stride | changes << 4, small=density | word << 4, medium=count,
+        self.emit(OP_ROW_SERIES, ones, address=first, control=stride | changes << 4, small=density | word << 4, medium=count,
                   data=seed, second=keep, mask=force)
 
     def target_series(self, first, count, percent, delay_low, delay_span):
@@ -443,6 +464,13 @@ class Script:
             self.write(nsc.neuron_address(neuron, nsc.LEAK), leak & nsc.WORD_MASK)
         if threshold is not None and self.model.threshold[neuron] != threshold:
             self.write(nsc.neuron_address(neuron, nsc.THRESHOLD), threshold & nsc.WORD_MASK)
+
+    def write_fields(self, neuron, threshold, weights, leak):
+        """Every field of one neuron, the threshold first."""
+        self.write(nsc.neuron_address(neuron, nsc.THRESHOLD), threshold & nsc.WORD_MASK)
+        for kind, weight in enumerate(weights):
+            self.write(nsc.neuron_address(neuron, kind), weight & nsc.WORD_MASK)
+        self.write(nsc.neuron_address(neuron, nsc.LEAK), leak & nsc.WORD_MASK)
 
     def bring_up(self, number):
         self.write(nsc.TICK, number)
@@ -505,18 +533,19 @@ def disabled_targets(script):
     return list(script.model.target)
 
 
-def random_rows(script, axons, density=ROWS_HALF, word=0, keep=nsc.WORD_MASK, force=0):
+def random_rows(script, axons, density=ROWS_HALF, word=0, keep=nsc.WORD_MASK, force=0, ones=0):
     first, stop, stride = axons.start, axons.stop, axons.step
-    script.row_series(first, len(axons), stride, density, word, keep, force)
+    script.row_series(first, len(axons), stride, density, word, keep, force, ones=ones)
 
 
 def random_neurons(script, neurons, weights=(-100, 150), leaks=(-40, 40), thresholds=(2000, 20000)):
+    # The threshold goes first, so that a write to another field that also lands in it shows at readback.
     first, stride, count = neurons.start, neurons.step, len(neurons)
+    script.series(nsc.neuron_address(first, nsc.THRESHOLD), 8 * stride, count, thresholds[0],
+                  thresholds[1] - thresholds[0] + 1)
     for field in range(4):
         script.series(nsc.neuron_address(first, field), 8 * stride, count, weights[0], weights[1] - weights[0] + 1)
     script.series(nsc.neuron_address(first, nsc.LEAK), 8 * stride, count, leaks[0], leaks[1] - leaks[0] + 1)
-    script.series(nsc.neuron_address(first, nsc.THRESHOLD), 8 * stride, count, thresholds[0],
-                  thresholds[1] - thresholds[0] + 1)
 
 
 def random_types(script):
@@ -528,6 +557,32 @@ def final_membranes(script, neurons):
         script.read(nsc.neuron_address(neuron, nsc.MEMBRANE))
 
 
+def full_readback(script):
+    for neuron in range(256):
+        for field in range(7):
+            script.read(nsc.neuron_address(neuron, field))
+
+
+def walk_patterns():
+    """Slot words for the walk: every byte holds, in turn, each single bit, each bit with bit 0, each pair of
+    neighbours, and dense and sparse bytes, so that every bit position is the last or next to last one left."""
+    patterns = [1 << i for i in range(8)]
+    patterns += [1 | 1 << i for i in range(1, 8)]
+    patterns += [3 << i for i in range(1, 7)]
+    patterns += [0xFF, 0x80 | 0x40, 0x81, 0x7E, 0, 0]
+    words = []
+    for number in range(len(patterns)):
+        word = 0
+        for byte in range(32):
+            word |= patterns[(byte * 5 + number) % len(patterns)] << 8 * byte
+        words.append(word)
+    # Neighbours across byte and group edges, alone and in runs
+    words.append(sum(1 << 8 * byte | 1 << 8 * byte + 7 for byte in range(32)))
+    words.append(sum(1 << 64 * group + 63 | 1 << 64 * group for group in range(4)) | 1 << 128 | 1 << 127)
+    words.append(sum(0xFF << 8 * byte for byte in range(1, 32, 2)))
+    return words
+
+
 # RUNS
 
 def workload():
@@ -536,8 +591,10 @@ def workload():
     s.read(nsc.STATUS)
     s.write_types(random_types(s))
     s.write_targets(random_targets(s))
-    random_rows(s, range(256), force=1 << 7 | 1 << 8)
-    random_neurons(s, range(256))
+    random_rows(s, range(256), force=1 << 7 | 1 << 8, ones=0b110)
+    random_neurons(s, range(32))
+    random_neurons(s, range(96, 256))
+    saturating_neurons(s)
     # Neuron 7 climbs into positive saturation and neuron 8 into negative saturation.
     s.write_neuron(7, [255, 255, 255, -256], 100, nsc.MEMBRANE_MAX)
     s.write_neuron(8, [-256, -256, -256, 255], -256, nsc.MEMBRANE_MAX)
@@ -579,9 +636,45 @@ def workload():
     s.emit(OP_FIGURE_REPORT, medium=256, data=300)
     s.check_counters()
     s.read(nsc.STATUS)
-    final_membranes(s, range(0, 256, 5))
+    s.barrier()
+
+    # Walk patterns, then every field of every neuron
+    words = walk_patterns()
+    s.spike_vector(s.model.tick + 1, words[0])
+    s.wait_spikes()
+    s.wait(20)
+    for number, word in enumerate(words):
+        s.wait_spikes()
+        s.wait(4)
+        s.tick()
+        count = s.model.row_ops
+        s.wait(19)
+        if number + 1 < len(words):
+            s.spike_vector(s.model.tick + 1, words[number + 1])
+        s.wait(min(300, 2 * count + 110) - 19)
+    s.settle()
+    s.read(nsc.ROW_OPS)
+    s.read(nsc.ROW_CYCLES)
+    full_readback(s)
     s.barrier()
     return s
+
+
+def saturating_neurons(s):
+    """Tiles 1 and 2 are in every crossbar row. Each local neuron saturates downward in one of them and upward in
+    the other, and the membranes show it at readback, or by firing at the highest threshold."""
+    for neuron in range(32, 96):
+        local = neuron % 32
+        upward = (local % 2 == 1) == (neuron < 64)
+        if upward:
+            weights = [s.random.randint(230, 255) for _ in range(4)]
+            leak = -7 if neuron < 64 else s.random.randint(0, 5)
+            threshold = nsc.MEMBRANE_MAX
+        else:
+            weights = [s.random.randint(-256, -230) for _ in range(4)]
+            leak = s.random.randint(-20, 0)
+            threshold = nsc.MEMBRANE_MAX if neuron < 64 else -100
+        s.write_fields(neuron, threshold, weights, leak)
 
 
 def idle():
@@ -614,10 +707,10 @@ def idle():
         s.write(nsc.AXON_TYPE + 4 * word, s.random.getrandbits(32))
     for word in range(16):
         s.read(nsc.AXON_TYPE + 4 * word)
-    for neuron in (1, 100, 254):
-        for field in range(6):
+    for neuron, order in ((1, [5, 0, 1, 2, 3, 4]), (100, [4, 3, 2, 1, 0, 5]), (254, [5, 4, 3, 2, 1, 0])):
+        for field in order:
             s.write(nsc.neuron_address(neuron, field), s.random.getrandbits(32))
-        for field in range(6):
+        for field in range(7):
             s.read(nsc.neuron_address(neuron, field))
     for neuron in (3, 130):
         s.write(nsc.neuron_address(neuron, 0), 0x100)
@@ -776,7 +869,7 @@ def load10():
     s.settle()
     s.emit(OP_FIGURE_TIME, small=5)
     s.check_counters()
-    final_membranes(s, range(0, 256, 3))
+    final_membranes(s, range(256))
     s.barrier()
     return s
 
@@ -856,7 +949,8 @@ def tick_edge():
     s.write_targets(targets)
     random_rows(s, normal, word=7, keep=0x7FFFFFFF)
     s.write_rows({axon: 1 << counter for axon in boundary})
-    random_neurons(s, range(0, 255, 2), weights=(-60, 160), thresholds=(1000, 8000))
+    random_neurons(s, range(0, 255, 4), weights=(-60, 160), thresholds=(1000, 8000))
+    s.series(nsc.neuron_address(2, nsc.THRESHOLD), 32, 64, 1000, 7001)
     s.series(nsc.neuron_address(1, nsc.THRESHOLD), 16, 127, 3000, 5000)
     s.write_neuron(counter, [1, 1, 1, 1], 0, nsc.MEMBRANE_MAX)
     s.barrier()
@@ -1108,10 +1202,10 @@ def moderate_tables(s, keep=nsc.WORD_MASK):
     return targets
 
 
-def moderate_neurons(s):
+def moderate_neurons(s, stride=1):
     state = s.random.getstate()
     s.random.seed(99)
-    random_neurons(s, range(32), weights=(-60, 160), thresholds=(200, 2000))
+    random_neurons(s, range(0, 32, stride), weights=(-60, 160), thresholds=(200, 2000))
     s.random.setstate(state)
 
 
@@ -1175,7 +1269,7 @@ def resets():
     s.released()
     s.read(nsc.STATUS)
     s.barrier()
-    moderate_neurons(s)
+    moderate_neurons(s, stride=4)
     s.barrier()
     s.bring_up(7)
     moderate_ticks(s, 2)
@@ -1204,7 +1298,7 @@ def resets():
     s.read(nsc.STATUS)
     s.read(nsc.neuron_address(10, 0))
     s.barrier()
-    moderate_neurons(s)
+    moderate_neurons(s, stride=4)
     s.barrier()
     s.bring_up(50)
     moderate_ticks(s, 2)
@@ -1252,7 +1346,7 @@ def after_reset(s):
     s.wait(10)
     s.read(nsc.DROP_COUNT)
     s.write_types(random_types(s))
-    moderate_neurons(s)
+    moderate_neurons(s, stride=4)
     s.barrier()
     s.bring_up(33)
     moderate_ticks(s, 2)
@@ -1321,8 +1415,26 @@ def fabric_reset():
                 s.read(nsc.STATUS)
                 s.barrier()
 
+    # A field write caught by a core reset at each cycle offset. It may or may not have landed, but the reset
+    # clears every field of the neuron after it.
+    for offset in range(12):
+        neuron = 32 * (offset % 8) + 5 * offset % 32
+        field = offset % 6
+        value = s.random.randint(1, 255)
+        s.emit(OP_WRITE, RESPONSE_ANY | RESET_DURING | RESET_CORE, nsc.neuron_address(neuron, field), 2, offset,
+               MINIMUM_RESET, data=value)
+        s.core_reset_state()
+        s.barrier()
+        s.read(nsc.neuron_address(neuron, field), AFTER_CORE_RESET, small=9)
+        for other in range(7):
+            if other != field:
+                s.read(nsc.neuron_address(neuron, other))
+        s.released()
+        s.read(nsc.STATUS)
+        s.barrier()
+
     # A tick after all of them
-    moderate_neurons(s)
+    moderate_neurons(s, stride=4)
     s.barrier()
     s.bring_up(44)
     moderate_ticks(s, 2)
@@ -1339,7 +1451,7 @@ def access_gap():
     s.write_targets(random_targets(s, enabled=0.6))
     random_rows(s, range(256))
     s.series(nsc.neuron_address(0, nsc.THRESHOLD), 8, 256, 2000, 28001)
-    random_neurons(s, range(0, 256, 4))
+    random_neurons(s, range(0, 256, 8))
     s.barrier()
     s.bring_up(1)
     s.barrier()
