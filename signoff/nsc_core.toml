@@ -25,3 +25,6 @@ model = ["rtl/macros/fakeram7_256x256.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "nsc_tile"
