@@ -2,9 +2,9 @@ include = "signoff/nsc_core.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/nsc_core/results/1_synth.v"
-odb = "build/nsc_core/results/6_final.odb"
-gds = "build/nsc_core/results/6_final.gds"
+synth = "build/nsc_core/results/asap7/nsc_core/base/1_2_yosys.v"
+odb = "build/nsc_core/results/asap7/nsc_core/base/6_final.odb"
+gds = "build/nsc_core/results/asap7/nsc_core/base/6_final.gds"
 
 [[mode]]
 name = "func"

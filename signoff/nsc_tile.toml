@@ -26,3 +26,22 @@ model = ["rtl/macros/fakeram7_256x256.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# The tile's own port budgets. The core launches the south port from flops at the crossbar's pins,
+# up to 300 um away, and takes the north port into the north spine as far, so each side gets 500 ps.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan shift: tester timing at 30% of the period, as at the core.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,148 @@
+# DEFAULT
+# Every result is rebuilt from committed files; build/ may start empty.
+.PHONY: all test
+all: core-place
+
+# TESTS
+# What CI runs: sign-off of function at both levels (lock, design, bench, mutants) beside the
+# tile's flow through global placement and the early sign-off of both levels.
+test:
+	scripts/test.sh
+
+# PHYSICAL FLOW
+# Each stage runs only when the hash of its inputs changes, and ORFS keeps its database. A stage
+# hashes the database that the stage before it wrote, so a rerun that changes nothing stops there.
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 has no
+# scan twin, so synthesis must not use it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+STD_LEFS := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef'
+
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/nsc_tile/config.mk
+TILE_RESULTS := build/nsc_tile/results/asap7/nsc_tile/base
+TILE_STAMPS := $(FLOW_BUILD)/nsc_tile
+TILE_RTL = $(shell python3 scripts/design_files.py designs/nsc_tile.json,design.json --top nsc_tile)
+TILE_SDC := $(wildcard constraints/nsc_tile_*.sdc)
+TILE_CONFIG := flow/nsc_tile/config.mk flow/global_connect.tcl scripts/design_files.py
+
+CORE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/nsc_core/config.mk
+CORE_RESULTS := build/nsc_core/results/asap7/nsc_core/base
+CORE_STAMPS := $(FLOW_BUILD)/nsc_core
+CORE_RTL = $(shell python3 scripts/design_files.py design.json --top nsc_core --hardened nsc_tile)
+CORE_SDC := $(wildcard constraints/nsc_core_*.sdc)
+CORE_CONFIG := flow/nsc_core/config.mk flow/global_connect.tcl scripts/design_files.py
+TILE_VIEWS := build/nsc_tile/views
+
+# A stamp is rewritten only when the hash of its inputs differs from the last one.
+define content_stamp
+$(1): $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-report
+.PHONY: core-synth core-synth-early core-floorplan core-place core-report ci-flow
+
+# Tile
+tile-synth: $(TILE_STAMPS)/synth.done
+tile-floorplan: $(TILE_STAMPS)/floorplan.done
+tile-place: $(TILE_STAMPS)/place.done
+tile-views: $(TILE_STAMPS)/views.done
+
+$(eval $(call content_stamp,$(TILE_STAMPS)/synth.sha,$$(TILE_RTL) $(TILE_SDC) $(TILE_CONFIG),))
+$(eval $(call content_stamp,$(TILE_STAMPS)/floorplan.sha,$(TILE_RESULTS)/1_2_yosys.v $(TILE_SDC) $(TILE_CONFIG) scripts/floorplan.py scripts/scan_replace.tcl flow/nsc_tile/pdn.tcl,$(TILE_STAMPS)/synth.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/place.sha,$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc build/nsc_tile/floorplan/pins.tcl $(TILE_CONFIG),$(TILE_STAMPS)/floorplan.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/views.sha,$(TILE_RESULTS)/3_place.odb constraints/nsc_tile_func.sdc scripts/write_views.tcl,$(TILE_STAMPS)/place.done))
+
+$(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.sha
+	rm -f $(TILE_RESULTS)/1_*
+	$(TILE_ORFS) synth
+	touch $@
+
+$(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/floorplan.sha
+	python3 scripts/floorplan.py tile --netlist $(TILE_RESULTS)/1_2_yosys.v --lef $(STD_LEFS) --out build/nsc_tile/floorplan
+	$(TILE_ORFS) do-floorplan
+	touch $@
+
+$(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.sha
+	$(TILE_ORFS) do-place
+	touch $@
+
+# One session for each corner, so that neither view takes the other's clock to output.
+$(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.sha
+	mkdir -p $(TILE_VIEWS)
+	rm -f $(TILE_VIEWS)/*
+	for corner in slow fast; do \
+	  $(TILE_ORFS) CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) VIEW_SOURCE=3_place \
+	    RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
+	  test -s $(TILE_VIEWS)/nsc_tile_$$corner.lib || exit 1; \
+	done
+	test -s $(TILE_VIEWS)/nsc_tile.lef
+	touch $@
+
+tile-report: tile-place
+	$(TILE_ORFS) REPORT_SOURCE=3_place RUN_SCRIPT=$(CURDIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_place run
+
+# Layout pictures for the run records, as runs/LEVEL_place_RUN.png
+RUN ?= 1
+PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fake*.lef $(TILE_VIEWS)/nsc_tile.lef
+define layout_picture
+	echo "read_db $(1); write_def $(2).def" | openroad -no_init -exit
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_DEF=$(2).def PICTURE_PNG=$(3) PICTURE_WIDTH=$(4) PICTURE_HEIGHT=$(5) klayout -zz -r scripts/layout_picture.py
+	test -s $(3)
+endef
+
+.PHONY: tile-picture core-picture
+tile-picture: tile-place
+	$(call layout_picture,$(TILE_RESULTS)/3_place.odb,$(TILE_STAMPS)/3_place,runs/tile_place_$(RUN).png,400,800)
+
+core-picture: core-place
+	$(call layout_picture,$(CORE_RESULTS)/3_place.odb,$(CORE_STAMPS)/3_place,runs/core_place_$(RUN).png,800,450)
+
+# Core
+core-synth: $(CORE_STAMPS)/synth.done
+core-floorplan: $(CORE_STAMPS)/floorplan.done
+core-place: $(CORE_STAMPS)/place.done
+
+$(eval $(call content_stamp,$(CORE_STAMPS)/synth.sha,$$(CORE_RTL) $(CORE_SDC) $(CORE_CONFIG) $(TILE_VIEWS)/nsc_tile.lef $(TILE_VIEWS)/nsc_tile_slow.lib $(TILE_VIEWS)/nsc_tile_fast.lib,$(TILE_STAMPS)/views.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/floorplan.sha,$(CORE_RESULTS)/1_2_yosys.v $(CORE_SDC) $(CORE_CONFIG) scripts/floorplan.py scripts/scan_replace.tcl flow/nsc_core/pdn.tcl,$(CORE_STAMPS)/synth.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/place.sha,$(CORE_RESULTS)/2_floorplan.odb $(CORE_RESULTS)/2_floorplan.sdc build/nsc_core/floorplan/pins.tcl $(CORE_CONFIG),$(CORE_STAMPS)/floorplan.done))
+
+$(CORE_STAMPS)/synth.done: $(CORE_STAMPS)/synth.sha
+	rm -f $(CORE_RESULTS)/1_*
+	$(CORE_ORFS) synth
+	touch $@
+
+$(CORE_STAMPS)/floorplan.done: $(CORE_STAMPS)/floorplan.sha
+	python3 scripts/floorplan.py core --netlist $(CORE_RESULTS)/1_2_yosys.v --lef $(STD_LEFS) $(TILE_VIEWS)/nsc_tile.lef \
+	  '$(FLOW_HOME)/platforms/asap7/lef/fake*.lef' --out build/nsc_core/floorplan
+	$(CORE_ORFS) do-floorplan
+	touch $@
+
+$(CORE_STAMPS)/place.done: $(CORE_STAMPS)/place.sha
+	$(CORE_ORFS) do-place
+	touch $@
+
+# The early variant, for CI's early sign-off: the tile stays a black box and no tile view is needed,
+# so the netlist is the product and no database is made. Yosys writes the black box's parameters on
+# each instance, which the netlist readers refuse.
+CORE_EARLY := build/nsc_core/results/asap7/nsc_core/early
+core-synth-early:
+	rm -f $(CORE_EARLY)/1_*
+	$(CORE_ORFS) FLOW_VARIANT=early do-yosys-canonicalize do-yosys
+	perl -0pi -e 's/\bnsc_tile #\(.*?\n  \) /nsc_tile /gs' $(CORE_EARLY)/1_2_yosys.v
+
+core-report: core-place
+	$(CORE_ORFS) REPORT_SOURCE=3_place RUN_SCRIPT=$(CURDIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_place run
+
+# CI: the tile through global placement, then the early sign-off of both levels
+ci-flow:
+	scripts/ci_flow.sh
+
+.PHONY: FORCE
+FORCE:
