@@ -7,8 +7,9 @@ mode changes, and by recomputing its budgets. Every finding below comes with
 its failing case, and the plan was fixed for each. A second review of the
 fixed plan found six more cases, and each is fixed in Gayal-NSC interface.
 
-No bench run or flow run has been made yet. The last column names the run
-that is planned to cover each case.
+The last column names the run that covers each case. Every bench run named
+there passes on the RTL of commit ``c71d2af`` with the bench of ``3e394b2``;
+a case whose check has not run yet says so.
 
 Plan review
 -----------
@@ -33,7 +34,7 @@ Plan review
        stamped with that tick plus the delay. With ticks back to back a
        delay of 1 arrives late and 2 is the smallest delivered (Gayal-NSC
        interface, Neurons).
-     - bench run workload, planned
+     - bench run workload, passes
    * - 2
      - Synchronous resets sit behind closed clock gates. No operations are
        sent during a core reset, so the root, membrane, addend and
@@ -46,7 +47,7 @@ Plan review
        root gate included. The minimum reset length covers the
        synchronizer, the tile reset register, the gate latch and one gated
        edge.
-     - four-state reset simulation, planned; bench run resets, planned
+     - bench run resets, passes; the four-state reset simulation is not written yet
    * - 3
      - ``north_fire`` uses valid/ready with a registered ready. The tile
        sees ready a cycle late, so a tile that requests alone has its index
@@ -56,7 +57,7 @@ Plan review
      - The tile sends on credits. A three-entry buffer for each tile in
        the north spine covers the registered round trip and returns one
        credit for each entry taken.
-     - bench run fire_credit, planned
+     - bench run fire_credit, passes
    * - 4
      - A spike accepted in the cycle before its slot read is lost without
        being counted. Its masked write lands beside the read, the read
@@ -64,14 +65,14 @@ Plan review
      - medium
      - ``spike_in_ready`` is low from as many cycles before each slot read
        as the spike-in path has registers, through the clear.
-     - bench run tick_edge, planned
+     - bench run tick_edge, passes
    * - 5
      - The update rate measured from the first to the last membrane update,
        sweep included, gives 228 or 114 on the planned workload, not 256.
      - medium
      - The rate is row operations times 256 over the cycles from the first
        to the last row update of a fully loaded tick (E7 to E262).
-     - bench run workload, planned
+     - bench run workload, passes
    * - 6
      - Late packets are checked only against the tick in progress. A
        packet for *T* + 2 held back by the router arrives after *T* + 3 has
@@ -81,7 +82,7 @@ Plan review
      - Only delivery ticks 1 to 32 ahead are stored, and all others are
        dropped and counted. Target delays are 1 to 31. The second review
        moved the reference of this window (row 3 below).
-     - bench run window, planned
+     - bench run window, passes
    * - 7
      - A tick is dropped when one is already pending. With the router
        stalled for three tick periods the core's tick number falls one
@@ -91,7 +92,7 @@ Plan review
      - The tick number follows ``tick_in`` exactly. A ``tick_in`` that
        finds a tick pending skips the pending one, whose slot is read and
        cleared without integration and counted.
-     - bench run backpressure, planned
+     - bench run backpressure, passes
    * - 8
      - A fabric reset alone while an access waits for the tick gap. The
        core finishes the old read about 300 cycles later and acknowledges
@@ -102,7 +103,7 @@ Plan review
        access and drops the access without acknowledge when the request
        falls. An interrupted access may or may not take effect (Gayal-NSC
        interface, Resets).
-     - bench run fabric_reset, planned
+     - bench run fabric_reset, passes
    * - 9
      - A tile of 46 x 93 um at 58% holds 2,480 um2 of cells, or 0.113 um2
        for each of 22,000 cells. Its 3,200 scan flops and 19,000 other
@@ -111,8 +112,8 @@ Plan review
      - Tiles are planned at about 50 x 100 um and the core at about
        470 x 260 um. The floorplan script derives tile size, outline and
        bump map from the synthesized area.
-     - first synthesis and the floorplan script's utilization report,
-       planned
+     - run tile_place_1: 3,256.7 um2 of cells after the scan swap, a die of
+       55.188 x 108.000 um, 57% utilization after placement
 
 Second review
 -------------
@@ -132,7 +133,7 @@ Second review
      - medium-high
      - The root gate stays open while any credit is out, as well as while
        an operation, fired neuron or output is outstanding.
-     - bench run fire_credit, planned
+     - bench run fire_credit, passes
    * - 2
      - With ticks back to back there is no gap between ticks, so an AHB
        access to the crossbar, the types or the neurons can wait forever
@@ -142,7 +143,7 @@ Second review
        and the pending tick's slot read is held back until it has been
        served. The wait is bounded by about one tick (Gayal-NSC interface,
        Table accesses and ticks).
-     - bench run access_gap, planned
+     - bench run access_gap, passes
    * - 3
      - The acceptance window lets spikes into a slot that has already been
        read, because the tick was skipped or its slot was read while the
@@ -150,14 +151,14 @@ Second review
      - medium
      - The window counts from R, the newest tick whose slot has been read
        and cleared (Gayal-NSC interface, Spike acceptance).
-     - bench run window, planned
+     - bench run window, passes
    * - 4
      - Spikes accepted while the core is disabled stay in their slots and
        are integrated 64 ticks late.
      - medium
      - Every ``tick_in`` with ``CTRL.ENABLE`` at 0 reads and clears its
        slot as a skipped tick.
-     - bench run disabled, planned
+     - bench run disabled, passes
    * - 5
      - A reset on one side of the AHB crossing changes the held address or
        data while the other side still sees a valid request or
@@ -166,7 +167,7 @@ Second review
      - The held address, write-data and read-data registers have no reset
        and hold their value in reset. The minimum reset length covers the
        other side's withdrawal (Gayal-NSC interface, Resets).
-     - bench runs resets and fabric_reset, planned
+     - bench runs resets and fabric_reset, pass
    * - 6
      - After a core reset alone the core's tick number starts at 0 and no
        longer matches the mesh.
@@ -174,7 +175,7 @@ Second review
      - ``TICK`` is loadable and takes effect at the next ``tick_in`` that
        finds ``CTRL.ENABLE`` at 0. Until it has been loaded every spike is
        dropped and counted (Gayal-NSC interface, Loading the tick number).
-     - bench run tick_load, planned
+     - bench run tick_load, passes
 
 Checked without a fault
 -----------------------

@@ -20,7 +20,8 @@ for mode in func shift; do
   "${TILE[@]}" CHECK_SOURCE=3_3_place_gp CHECK_MODE=$mode RUN_SCRIPT="$PWD/scripts/ci_checks.tcl" \
     RUN_LOG_NAME_STEM=ci_checks_$mode run > $LOGS/checks_$mode.log 2>&1
   grep -q "^CHECK done" $LOGS/checks_$mode.log || { echo "ci: the $mode checks did not finish"; failed=1; }
-  if grep -E "^CHECK FAIL|STA-[0-9]+\] .*not found" $LOGS/checks_$mode.log; then
+  # A name that matches nothing reads "port 'x' not found"; Liberty's own notes between corners don't count.
+  if grep -E "^CHECK FAIL|STA-[0-9]+\] [a-z ]+ '[^']*' not found|no valid objects" $LOGS/checks_$mode.log; then
     failed=1
   fi
 done

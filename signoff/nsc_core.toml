@@ -28,3 +28,24 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "nsc_tile"
+
+# Faults of the second review's cases, each planted in a copy and caught by the bench
+[[fault]]
+patch = "tests/faults/credit_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/access_gap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/disabled_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_address_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/unloaded_window.patch"
+fails = "bench"

@@ -45,3 +45,8 @@ input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# A credit returned while the root gate is closed is lost: the bench must see the hang.
+[[fault]]
+patch = "tests/faults/credit_gate.patch"
+fails = "bench"
