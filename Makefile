@@ -1,6 +1,6 @@
 # DEFAULT
 # Every result is rebuilt from committed files; build/ may start empty.
-.PHONY: all test
+.PHONY: all test check-reset-x
 all: core-place
 
 # TESTS
@@ -8,6 +8,10 @@ all: core-place
 # tile's flow through global placement and the early sign-off of both levels.
 test:
 	scripts/test.sh
+
+# Four-state reset simulation in Icarus: no control output unknown after reset
+check-reset-x:
+	scripts/check_reset_x.sh
 
 # PHYSICAL FLOW
 # Each stage runs only when the hash of its inputs changes, and ORFS keeps its database. A stage

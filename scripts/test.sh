@@ -11,10 +11,12 @@ signoff run signoff/nsc_tile.toml --only lock,design,bench,mutants --out build/t
 tile=$!
 scripts/ci_flow.sh > $LOGS/flow.log 2>&1 &
 flow=$!
+scripts/check_reset_x.sh . build/test/reset_x > $LOGS/reset_x.log 2>&1 &
+reset_x=$!
 
 passed=0
 failed=0
-for job in core:$core tile:$tile flow:$flow; do
+for job in core:$core tile:$tile flow:$flow reset_x:$reset_x; do
   name=${job%%:*}
   if wait ${job##*:}; then
     passed=$((passed + 1))

@@ -49,3 +49,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/unloaded_window.patch"
 fails = "bench"
+
+# The four-state reset simulation must see a control output that reset leaves unknown.
+[[fault]]
+name = "spike_out_valid_reset"
+patch = "tests/faults/spike_out_valid_reset.patch"
+command = "scripts/check_reset_x.sh"
+says = "RESET_X FAIL"
