@@ -1,6 +1,6 @@
 # DEFAULT
 # Every result is rebuilt from committed files; build/ may start empty.
-.PHONY: all test check-reset-x
+.PHONY: all test check-reset-x check-gating
 all: core-place
 
 # TESTS
@@ -8,6 +8,10 @@ all: core-place
 # tile's flow through global placement and the early sign-off of both levels.
 test:
 	scripts/test.sh
+
+# Share of flops behind a clock gate, over the placed tile and core
+check-gating: tile-place core-place
+	openroad -python -exit scripts/check_gating.py $(TILE_RESULTS)/3_place.odb $(CORE_RESULTS)/3_place.odb
 
 # Four-state reset simulation in Icarus: no control output unknown after reset
 check-reset-x:
