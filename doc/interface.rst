@@ -172,7 +172,8 @@ With ticks back to back, the fired neurons of tick ``T`` drain while tick
 ``T+1`` starts. A packet with a delay of 1 that reaches a receiving core
 after that core has read slot ``T+1`` is late and is dropped there, and under
 full load most of them do. A delay of 2 is the smallest that is always
-delivered under full load. A delay of 0 is never delivered.
+delivered under full load, as long as ``tick_in`` comes no faster than a
+fully loaded tick (288 cycles apart). A delay of 0 is never delivered.
 
 Each tile holds two fired vectors. A sweep needs a vector that has drained.
 When the north link stalls long enough for both vectors of a tile to hold
@@ -303,7 +304,10 @@ its last sweep. At most one waiting access is served between two ticks, and
 the pending tick's slot read is held back until it has been served (at most
 8 cycles). An access therefore waits at most about one tick, 300
 ``core_clk`` cycles, plus the crossing, even under full load with ticks back
-to back. ``XBAR_STAGE``, ``TARGET`` and the registers do not wait for a gap.
+to back. Each access served that way delays the pending tick by up to 8
+cycles, so with ``tick_in`` as fast as fully loaded ticks a steady stream of
+such accesses can make the core fall behind, and a later tick is then
+skipped as a pending one. ``XBAR_STAGE``, ``TARGET`` and the registers do not wait for a gap.
 
 A ``TARGET`` access takes the target table for one cycle and the fire drain
 waits that cycle. No packet is lost or reordered, and which of the two goes
@@ -343,8 +347,10 @@ alone               fired vectors and staging are cleared. Packets in the
 alone               are reset. Ticks, spikes and packets go on undisturbed.
                     An access that was in progress may or may not have
                     taken effect, and never takes effect later. Its
-                    response is not given. Transfers during the reset get
-                    ERROR.
+                    response is not given, and the same holds for a
+                    transfer that starts in the two ``fab_clk`` cycles
+                    before the reset synchronizer has acted. Later
+                    transfers during the reset get ERROR.
 Both low            Both of the above.
 ==================  ==========================================================
 

@@ -1,4 +1,4 @@
-// Shared constants of the Gayal-NSC core.
+// Common constants of the Gayal-NSC core.
 package nsc_pkg;
 
   // TILE OPERATIONS

@@ -551,7 +551,11 @@ module nsc_core_tb;
       ahb_htrans <= 2'd0;
       ahb_hsel <= 1'b0;
     end else if (!fab_rst_n && fab_low_edges == 1 && (address_valid || data_valid)) begin
-      // A fabric reset abandons the transfers in flight: their response is never given.
+      // A fabric reset abandons the transfers in flight: their response is never given. The write data of one in
+      // its address phase still follows on the bus, because the slave sees the reset only two edges later.
+      if (address_valid) begin
+        ahb_hwdata <= address_op.data;
+      end
       address_valid = 1'b0;
       data_valid = 1'b0;
       error_first = 1'b0;
@@ -602,6 +606,14 @@ module nsc_core_tb;
           data_valid = 1'b1;
           data_start = $realtime;
           ahb_hwdata <= address_op.data;
+        end
+        address_valid = 1'b0;
+        if (ahb_queue.size() > 0 && may_start(ahb_queue[0])) begin
+          address_op = ahb_queue.pop_front();
+          address_valid = 1'b1;
+
+          // Offset 0 drops the pin in the address phase, so that the slave still takes the transfer and the reset
+          // reaches its registers while the core captures the request.
           if (address_op.flags[RESET_DURING]) begin
             begin
               automatic logic core = address_op.flags[RESET_CORE];
@@ -612,11 +624,6 @@ module nsc_core_tb;
               join_none
             end
           end
-        end
-        address_valid = 1'b0;
-        if (ahb_queue.size() > 0 && may_start(ahb_queue[0])) begin
-          address_op = ahb_queue.pop_front();
-          address_valid = 1'b1;
           ahb_haddr <= address_op.address;
           ahb_hsize <= address_op.control[2:0];
           if (address_op.op == OP_TRANSFER) begin

@@ -67,6 +67,8 @@ FIGURE_NAMES = ["workload_start_ns", "workload_end_ns", "idle_start_ns", "idle_e
 
 # Cycles from a tick_in pulse to its slot read, and the crossing of an AHB access, as this generator bounds them
 READ_LATENCY = 12
+SLOT_LEAD = 12              # a pending tick's slot read ahead of the end of the tick before it
+ACCESS_HOLD = 8             # a pending tick's slot read held back for a table access in the gap
 MINIMUM_RESET = 36          # 32.7 ns holds 32 core_clk and 16 fab_clk edges
 INFINITE = 1 << 40
 
@@ -133,6 +135,7 @@ class Script:
         self.epoch = 0
         self.last_tick = -100
         self.gap_access_times = []
+        self.access_hold = 0
         self.steps = 0
 
     # EVENTS
@@ -214,7 +217,8 @@ class Script:
         issued = self.now
         ahead_end_low = ahead.end_low if ahead else 0
         ahead_end_high = ahead.end_high if ahead else 0
-        tick = Tick(issued, max(issued + 1, ahead_end_low), max(issued + READ_LATENCY, ahead_end_high))
+        tick = Tick(issued, max(issued + 1, ahead_end_low - SLOT_LEAD),
+                    max(issued + READ_LATENCY, ahead_end_high + self.access_hold))
         if outcome in ("start", "load"):
             if ahead is not None:
                 assert issued >= ahead.read_high, f"{self.name}: tick {index} may find tick {index - 1} still pending"
@@ -1353,6 +1357,59 @@ def after_reset(s):
     s.settle()
 
 
+def interrupted_write(s, kind, offset):
+    """A write cut off by a fabric reset. Its target must then hold the old or the new value, and nothing else may
+    change. The old and new values differ in every field and are never zero, and bit 0 of the new one is the
+    opposite of CTRL.ENABLE, so that the write shows wherever it lands."""
+    enable = s.model.enable
+    if kind == 0:
+        neuron = s.random.randrange(256)
+        address = nsc.TARGET + 4 * neuron
+        before = s.model.target[neuron]
+        old = s.random.getrandbits(32) & 0xFFFF1FFE | enable
+        flip = (s.random.getrandbits(7) << 1 | 1) | (s.random.randint(1, 31) << 8) | 1 << 15
+        flip |= s.random.randint(1, 255) << 16 | s.random.randint(1, 255) << 24
+        new = old ^ flip
+        old_read, new_read = old, new
+    elif kind == 1:
+        address = nsc.AXON_TYPE + 4 * s.random.randrange(16)
+        before = s.model.read(address).value
+        old = s.random.getrandbits(32) & ~1 | enable
+        flip = s.random.choice((1, 3)) | sum(s.random.randint(1, 3) << 2 * j for j in range(1, 16))
+        new = old ^ flip
+        old_read, new_read = old, new
+    elif kind == 2:
+        address = nsc.XBAR_STAGE + 4 * s.random.randrange(8)
+        before = s.model.read(address).value
+        old = s.random.getrandbits(32) & ~1 | enable
+        if old in (0, nsc.WORD_MASK):
+            old ^= 2
+        new = ~old & nsc.WORD_MASK
+        old_read, new_read = old, new
+    else:
+        neuron = s.random.randrange(256)
+        field = s.random.choice((0, 1, 2, 3, nsc.LEAK, nsc.THRESHOLD))
+        bits = 20 if field == nsc.THRESHOLD else 9
+        address = nsc.neuron_address(neuron, field)
+        before = s.model.read(address).value
+        old = s.random.getrandbits(bits) & ~1 | enable
+        if old in (0, (1 << bits) - 1):
+            old ^= 2
+        new = old ^ (1 << bits) - 1 | s.random.getrandbits(32 - bits) << bits
+        old_read = nsc.signed(old, bits) & nsc.WORD_MASK
+        new_read = nsc.signed(new, bits) & nsc.WORD_MASK
+    assert old_read and new_read and new & 1 != enable
+    s.write(address, old)
+    s.barrier()
+    s.emit(OP_WRITE, RESPONSE_ANY | RESET_DURING, address, 2, offset, MINIMUM_RESET, data=new)
+    s.barrier()
+    s.read(nsc.CTRL, AFTER_FAB_RESET, small=3)
+    s.read(nsc.TICK)
+    s.read(address, alternative=new_read)
+    assert s.model.read(address).value == old_read
+    s.write(address, before)
+
+
 def fabric_reset():
     s = Script("fabric_reset", 9)
     s.reset_both()
@@ -1387,33 +1444,40 @@ def fabric_reset():
     moderate_ticks(s, 2)
     s.settle()
 
-    # A reset of each domain at every cycle offset of one transfer
-    for core in (False, True):
-        for offset in range(16):
-            address = nsc.TARGET + 4 * 250
-            before = s.model.target[250]
-            value = nsc.target_entry(s.random.getrandbits(8), s.random.randint(1, 31), False, offset, int(core))
-            flags = RESPONSE_ANY | RESET_DURING | (RESET_CORE if core else 0)
-            if offset % 2:
-                s.emit(OP_READ, flags, address, 2, offset, MINIMUM_RESET, mask=0)
-            else:
-                s.emit(OP_WRITE, flags, address, 2, offset, MINIMUM_RESET, data=value)
-            if core:
-                s.core_reset_state()
-            s.barrier()
-            check = nsc.target_entry(s.random.getrandbits(8), 7, False, 3, offset)
-            s.write(nsc.TARGET + 4 * 251, check, AFTER_CORE_RESET if core else AFTER_FAB_RESET, small=9 if core else 3)
-            s.read(nsc.TARGET + 4 * 251)
-            if offset % 2:
-                s.read(address)
-            else:
-                s.read(address, alternative=value)
-                s.write(address, before)
-            s.barrier()
-            if core:
-                s.released()
-                s.read(nsc.STATUS)
-                s.barrier()
+    # A fabric reset at every cycle offset of a write, from its address phase on, and more often in the address
+    # phase itself, where the core captures the request while the reset reaches the slave.
+    steps = [(kind, offset) for offset in range(12) for kind in range(4)] + [(kind % 4, 0) for kind in range(16)]
+    for number, (kind, offset) in enumerate(steps):
+        if number % 8 == 0:
+            s.write(nsc.CTRL, number // 8 % 2)
+        interrupted_write(s, kind, offset)
+    s.write(nsc.CTRL, 1)
+
+    # A core reset at every cycle offset of one transfer
+    for offset in range(17):
+        address = nsc.TARGET + 4 * 250
+        before = s.model.target[250]
+        value = nsc.target_entry(s.random.getrandbits(8), s.random.randint(1, 31), False, offset, 1)
+        flags = RESPONSE_ANY | RESET_DURING | RESET_CORE
+        s.barrier()
+        if offset % 2:
+            s.emit(OP_READ, flags, address, 2, offset, MINIMUM_RESET, mask=0)
+        else:
+            s.emit(OP_WRITE, flags, address, 2, offset, MINIMUM_RESET, data=value)
+        s.core_reset_state()
+        s.barrier()
+        check = nsc.target_entry(s.random.getrandbits(8), 7, False, 3, offset)
+        s.write(nsc.TARGET + 4 * 251, check, AFTER_CORE_RESET, small=9)
+        s.read(nsc.TARGET + 4 * 251)
+        if offset % 2:
+            s.read(address)
+        else:
+            s.read(address, alternative=value)
+            s.write(address, before)
+        s.barrier()
+        s.released()
+        s.read(nsc.STATUS)
+        s.barrier()
 
     # A field write caught by a core reset at each cycle offset. It may or may not have landed, but the reset
     # clears every field of the neuron after it.
@@ -1444,70 +1508,137 @@ def fabric_reset():
     return s
 
 
+STILL = [neuron for neuron in range(256) if neuron % 8]
+QUIET = range(112, 128)     # axons with zero rows, whose types are free to change
+
+
+def commuting(s, address, data=None):
+    """A table access in a run of back-to-back ticks can be served at any of several gaps. Each must give the same
+    result in all of them, so it may touch only what no tick reads or changes there."""
+    model = s.model
+    for neuron in STILL:
+        assert model.weight[neuron] == [0, 0, 0, 0] and model.leak[neuron] == 0
+    for axon in QUIET:
+        assert model.crossbar[axon] == 0
+    if data is None or address == nsc.XBAR_CMD and not data >> 8 & 1:
+        return
+    if address == nsc.XBAR_CMD:
+        row = sum(word << 32 * k for k, word in enumerate(model.staging))
+        live = sum(1 << neuron for neuron in range(256) if neuron % 8 == 0)
+        assert (row ^ model.crossbar[data & 0xFF]) & live == 0
+        assert data & 0xFF not in QUIET or row == 0
+    elif address >> 6 == nsc.AXON_TYPE >> 6:
+        assert data == model.read(address).value or all(16 * ((address >> 2) & 15) + j in QUIET for j in range(16))
+    else:
+        neuron = (address >> 5) & 255
+        assert neuron in STILL and (address >> 2) & 7 == nsc.THRESHOLD
+        assert nsc.signed(data, 20) > model.membrane[neuron]
+
+
 def access_gap():
     s = Script("access_gap", 10)
     s.reset_both()
     s.write_types(random_types(s))
     s.write_targets(random_targets(s, enabled=0.6))
-    random_rows(s, range(256))
+    random_rows(s, range(0, 112))
+    s.row_series(112, 16, density=ROWS_ZERO)
+    random_rows(s, range(128, 256))
     s.series(nsc.neuron_address(0, nsc.THRESHOLD), 8, 256, 2000, 28001)
     random_neurons(s, range(0, 256, 8))
+    s.series(nsc.neuron_address(4, 0), 16 * 8, 16, -150, 301)
     s.barrier()
     s.bring_up(1)
     s.barrier()
+
+    # Full-load ticks that leave their membranes in the neurons between the live ones
     first = s.model.tick + 1
     for tick in (first, first + 1):
         s.spike_burst(tick, (s.random.randrange(256), 256, 2 * s.random.randrange(128) + 1))
     s.wait_spikes()
     s.wait(300)
-    s.deadlines = True
-    ticks = 15
-    for number in range(ticks):
-        tick = first + number
+    for number in range(2):
         s.tick()
-        kind = number % 7
-        fired = s.model.fired.get(s.ticks_issued, set()) | s.model.fired.get(s.ticks_issued - 1, set())
+        s.wait(19)
+        s.spike_burst(first + number + 2, (s.random.randrange(256), 256, 2 * s.random.randrange(128) + 1))
+        s.wait(281)
+    s.settle()
+    s.series(nsc.neuron_address(4, 0), 16 * 8, 16, 0, 1)
+    s.barrier()
 
-        # Accesses that need no gap go ahead of the one that does
-        if kind == 3:
-            for k in s.random.sample(range(8), 2):
+    def gap_read(address):
+        commuting(s, address)
+        s.read(address, BOUND_GAP)
+
+    def gap_write(address, data):
+        commuting(s, address, data)
+        s.write(address, data, BOUND_GAP)
+
+    def gap_accesses(kind):
+        neuron = s.random.choice(STILL)
+        if kind == 0:
+            gap_read(nsc.neuron_address(neuron, nsc.MEMBRANE))
+            gap_read(nsc.neuron_address(s.random.randrange(256), s.random.randrange(6)))
+        elif kind == 1:
+            threshold = s.random.randint(s.model.membrane[neuron] + 1, nsc.MEMBRANE_MAX)
+            gap_write(nsc.neuron_address(neuron, nsc.THRESHOLD), threshold & nsc.WORD_MASK)
+            gap_read(nsc.neuron_address(neuron, nsc.THRESHOLD))
+        elif kind == 2:
+            word = 7 if s.random.random() < 0.7 else s.random.randrange(16)
+            address = nsc.AXON_TYPE + 4 * word
+            gap_write(address, s.random.getrandbits(32) if word == 7 else s.model.read(address).value)
+            gap_read(nsc.AXON_TYPE + 4 * s.random.randrange(16))
+        elif kind == 3:
+            gap_write(nsc.XBAR_CMD, s.random.randrange(256))
+            for k in s.random.sample(range(8), 3):
                 s.read(nsc.XBAR_STAGE + 4 * k, BOUND_REGISTER)
-        elif kind == 5:
-            for k in s.random.sample(range(8), 2):
-                s.write(nsc.XBAR_STAGE + 4 * k, s.random.getrandbits(32), BOUND_REGISTER)
         else:
-            neuron = s.random.choice([n for n in range(256) if n not in fired])
-            s.read(nsc.TARGET + 4 * neuron, BOUND_REGISTER)
+            row = s.random.randrange(256)
+            gap_write(nsc.XBAR_CMD, row)
+            for k in s.random.sample(range(8), 2):
+                flip = s.random.getrandbits(32) & 0xFEFEFEFE
+                if row in QUIET:
+                    flip = s.model.staging[k]
+                s.write(nsc.XBAR_STAGE + 4 * k, s.model.staging[k] ^ flip, BOUND_REGISTER)
+            gap_write(nsc.XBAR_CMD, 0x100 | row)
+
+    # Ticks closer than a full-load tick lasts, so that one is always pending when the tick ahead of it ends
+    s.access_hold = ACCESS_HOLD
+    for burst in range(2):
+        first = s.model.tick + 1
+        for tick in (first, first + 1):
+            s.spike_burst(tick, (s.random.randrange(256), 256, 2 * s.random.randrange(128) + 1))
+        s.wait_spikes()
+        s.wait(20)
+        for number in range(8):
+            spacing = s.random.randint(266, 276)
+            if number:
+                ahead = s.ticks[-1]
+                assert s.now + 8 < ahead.end_low, "a tick that may not be pending when the one ahead ends"
+            s.tick()
+            s.wait(15)
+            if number < 6:
+                s.spike_burst(first + number + 2, (s.random.randrange(256), 256, 2 * s.random.randrange(128) + 1))
+
+            # Accesses that need no gap
+            neuron = s.random.choice(STILL)
+            s.read(nsc.TARGET + 4 * s.random.randrange(256), BOUND_REGISTER)
             if number % 2:
                 entry = nsc.target_entry(s.random.getrandbits(8), s.random.randint(2, 31), True,
                                          s.random.getrandbits(8), s.random.getrandbits(8))
                 s.write(nsc.TARGET + 4 * neuron, entry, BOUND_REGISTER)
-        s.wait(15)
-        if number + 2 < ticks:
-            s.spike_burst(tick + 2, (s.random.randrange(256), 256, 2 * s.random.randrange(128) + 1))
-
-        def access():
-            neuron = s.random.randrange(256)
-            if kind == 0:
-                s.read(nsc.neuron_address(neuron, nsc.MEMBRANE), BOUND_GAP)
-            elif kind == 1:
-                s.read(nsc.neuron_address(neuron, s.random.randrange(6)), BOUND_GAP)
-            elif kind == 2:
-                s.write(nsc.XBAR_CMD, s.random.randrange(256), BOUND_GAP)
-            elif kind == 3:
-                s.write(nsc.AXON_TYPE + 4 * s.random.randrange(16), s.random.getrandbits(32), BOUND_GAP)
-            elif kind == 4:
-                s.write(nsc.neuron_address(neuron, s.random.randrange(4)), s.random.randint(-200, 200) & nsc.WORD_MASK,
-                        BOUND_GAP)
-            elif kind == 5:
-                s.write(nsc.XBAR_CMD, 0x100 | s.random.randrange(256), BOUND_GAP)
             else:
-                s.read(nsc.XBAR_CMD, BOUND_REGISTER)
+                k = s.random.randrange(8)
+                s.write(nsc.XBAR_STAGE + 4 * k, s.random.getrandbits(32), BOUND_REGISTER)
+                s.read(nsc.XBAR_STAGE + 4 * k, BOUND_REGISTER)
 
-        s.gap_access(access)
-        s.wait(300 - 16)
-    s.deadlines = False
-    s.settle()
+            pause = s.random.randrange(10, spacing - 40)
+            s.wait(pause)
+            gap_accesses((number + 3 * burst) % 5)
+            s.read(nsc.XBAR_CMD, BOUND_REGISTER)
+            s.wait(spacing - 15 - pause)
+        s.barrier()
+        s.settle()
+
     s.check_counters()
     final_membranes(s, range(0, 256, 7))
     s.barrier()
