@@ -8,8 +8,10 @@ its failing case, and the plan was fixed for each. A second review of the
 fixed plan found six more cases, and each is fixed in Gayal-NSC interface.
 
 The last column names the run that covers each case. Every bench run named
-there passes on the RTL of commit ``c71d2af`` with the bench of ``3e394b2``;
-a case whose check has not run yet says so.
+there passes on the RTL of commit ``c71d2af`` with the bench of ``962b602``;
+a case whose check has not run yet says so. For each case of the second
+review a patch in ``tests/faults/`` plants the failure in a copy of the
+design, and the bench fails on every one of them.
 
 Plan review
 -----------
@@ -133,7 +135,7 @@ Second review
      - medium-high
      - The root gate stays open while any credit is out, as well as while
        an operation, fired neuron or output is outstanding.
-     - bench run fire_credit, passes
+     - bench run fire_credit, passes; fault ``credit_gate`` fails it
    * - 2
      - With ticks back to back there is no gap between ticks, so an AHB
        access to the crossbar, the types or the neurons can wait forever
@@ -143,7 +145,7 @@ Second review
        and the pending tick's slot read is held back until it has been
        served. The wait is bounded by about one tick (Gayal-NSC interface,
        Table accesses and ticks).
-     - bench run access_gap, passes
+     - bench run access_gap, passes; fault ``access_gap`` fails it
    * - 3
      - The acceptance window lets spikes into a slot that has already been
        read, because the tick was skipped or its slot was read while the
@@ -151,14 +153,14 @@ Second review
      - medium
      - The window counts from R, the newest tick whose slot has been read
        and cleared (Gayal-NSC interface, Spike acceptance).
-     - bench run window, passes
+     - bench run window, passes; fault ``skipped_reference`` fails it
    * - 4
      - Spikes accepted while the core is disabled stay in their slots and
        are integrated 64 ticks late.
      - medium
      - Every ``tick_in`` with ``CTRL.ENABLE`` at 0 reads and clears its
        slot as a skipped tick.
-     - bench run disabled, passes
+     - bench run disabled, passes; fault ``disabled_slot`` fails it
    * - 5
      - A reset on one side of the AHB crossing changes the held address or
        data while the other side still sees a valid request or
@@ -167,7 +169,8 @@ Second review
      - The held address, write-data and read-data registers have no reset
        and hold their value in reset. The minimum reset length covers the
        other side's withdrawal (Gayal-NSC interface, Resets).
-     - bench runs resets and fabric_reset, pass
+     - bench runs resets and fabric_reset, pass; fault
+       ``held_address_reset`` fails fabric_reset
    * - 6
      - After a core reset alone the core's tick number starts at 0 and no
        longer matches the mesh.
@@ -175,7 +178,7 @@ Second review
      - ``TICK`` is loadable and takes effect at the next ``tick_in`` that
        finds ``CTRL.ENABLE`` at 0. Until it has been loaded every spike is
        dropped and counted (Gayal-NSC interface, Loading the tick number).
-     - bench run tick_load, passes
+     - bench run tick_load, passes; fault ``unloaded_window`` fails it
 
 Checked without a fault
 -----------------------

@@ -56,3 +56,7 @@ name = "spike_out_valid_reset"
 patch = "tests/faults/spike_out_valid_reset.patch"
 command = "scripts/check_reset_x.sh"
 says = "RESET_X FAIL"
+
+[[fault]]
+patch = "tests/faults/skipped_reference.patch"
+fails = "bench"
