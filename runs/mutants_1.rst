@@ -1,5 +1,5 @@
-Mutants, runs 1 and 2
-=====================
+Mutants, runs 1 to 3
+====================
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 the bench must catch 26 and 14. The tile is tested where it stands in the
@@ -26,7 +26,12 @@ Run    Core, all        Core, control    Tile, all        Tile, control
 =====  ===============  ===============  ===============  ===============
 1      26 of 30         19 of 20         25 of 30         17 of 20
 2      28 of 30         18 of 20         28 of 30         19 of 20
+3      28 of 30         18 of 20         28 of 30         19 of 20
 =====  ===============  ===============  ===============  ===============
+
+Run 3 used commit ``962b602``, after the bench learned to catch the planted
+faults of the access gap and the held address. Its survivors are those of run
+2, listed below.
 
 Run 2 used the RTL of ``c71d2af`` and the bench of ``3e394b2``. Its
 survivors, with our reading of each:
@@ -47,6 +52,8 @@ survivors, with our reading of each:
   sends NOP from the cycle its own reset register rises, which is the cycle
   the tile's reset register rises, so the reset branch is redundant there.
 
-The bench's twelve runs took 41 s in all in run 2, above sign-off's 40 s
-guide for gate-level and mutant runs. Nearly all simulated time is AHB
-accesses, each a four-phase handshake of 16 to 24 ns.
+The bench's twelve runs took 41 s in all in run 2 and 55 s in run 3, above
+sign-off's 40 s guide for gate-level and mutant runs. Nearly all simulated
+time is AHB accesses, each a four-phase handshake of 16 to 24 ns. The
+complement pass that would catch the two stuck bits costs about 3,000 more
+accesses, so it waits until the runs are faster.
