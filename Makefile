@@ -1,6 +1,6 @@
 # DEFAULT
 # Every result is rebuilt from committed files; build/ may start empty.
-.PHONY: all test check-reset-x check-gating
+.PHONY: all test check-reset-x check-gating check-scan
 all: core-place
 
 # TESTS
@@ -12,6 +12,13 @@ test:
 # Share of flops behind a clock gate, over the placed tile and core
 check-gating: tile-place core-place
 	openroad -python -exit scripts/check_gating.py $(TILE_RESULTS)/3_place.odb $(CORE_RESULTS)/3_place.odb
+
+# Scan shift through both chains of the tile's netlist, traced and simulated
+SCAN_STAGE ?= 4_cts
+check-scan:
+	mkdir -p build/scan
+	echo "read_db $(TILE_RESULTS)/$(SCAN_STAGE).odb; write_verilog build/scan/nsc_tile.v" | openroad -no_init -exit
+	python3 scripts/check_scan.py build/scan/nsc_tile.v build/scan
 
 # Four-state reset simulation in Icarus: no control output unknown after reset
 check-reset-x:
@@ -52,19 +59,29 @@ $(1): $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views tile-report
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-report tile-report-final
 .PHONY: core-synth core-synth-early core-floorplan core-place core-report ci-flow
 
 # Tile
 tile-synth: $(TILE_STAMPS)/synth.done
 tile-floorplan: $(TILE_STAMPS)/floorplan.done
 tile-place: $(TILE_STAMPS)/place.done
+tile-cts: $(TILE_STAMPS)/cts.done
+tile-grt: $(TILE_STAMPS)/grt.done
+tile-route: $(TILE_STAMPS)/route.done
+tile-final: $(TILE_STAMPS)/final.done
 tile-views: $(TILE_STAMPS)/views.done
+
+TILE_CTS_HOOKS := flow/nsc_tile/pre_cts.tcl flow/nsc_tile/post_cts.tcl scripts/scan_stitch.tcl scripts/stage_figures.tcl
 
 $(eval $(call content_stamp,$(TILE_STAMPS)/synth.sha,$$(TILE_RTL) $(TILE_SDC) $(TILE_CONFIG),))
 $(eval $(call content_stamp,$(TILE_STAMPS)/floorplan.sha,$(TILE_RESULTS)/1_2_yosys.v $(TILE_SDC) $(TILE_CONFIG) scripts/floorplan.py scripts/scan_replace.tcl flow/nsc_tile/pdn.tcl,$(TILE_STAMPS)/synth.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/place.sha,$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc build/nsc_tile/floorplan/pins.tcl $(TILE_CONFIG),$(TILE_STAMPS)/floorplan.done))
-$(eval $(call content_stamp,$(TILE_STAMPS)/views.sha,$(TILE_RESULTS)/3_place.odb constraints/nsc_tile_func.sdc scripts/write_views.tcl,$(TILE_STAMPS)/place.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC) $(TILE_CONFIG) $(TILE_CTS_HOOKS),$(TILE_STAMPS)/place.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/grt.sha,$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc flow/nsc_tile/post_global_route.tcl,$(TILE_STAMPS)/cts.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/route.sha,$(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc,$(TILE_STAMPS)/grt.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/final.sha,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc,$(TILE_STAMPS)/route.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/views.sha,$(TILE_RESULTS)/6_final.odb constraints/nsc_tile_func.sdc scripts/write_views.tcl,$(TILE_STAMPS)/final.done))
 
 $(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.sha
 	rm -f $(TILE_RESULTS)/1_*
@@ -80,12 +97,34 @@ $(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.sha
 	$(TILE_ORFS) do-place
 	touch $@
 
-# One session for each corner, so that neither view takes the other's clock to output.
+# Scan chains, the clock tree and timing repair on the built tree
+$(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.sha
+	rm -f $(TILE_RESULTS)/4_*
+	$(TILE_ORFS) do-cts
+	touch $@
+
+# Global routing ends with its own repair. Overflow and slack are judged here, before detailed routing.
+$(TILE_STAMPS)/grt.done: $(TILE_STAMPS)/grt.sha
+	rm -f $(TILE_RESULTS)/5_*
+	$(TILE_ORFS) do-grt
+	touch $@
+
+$(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sha
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.sha
+	rm -f $(TILE_RESULTS)/6_*
+	$(TILE_ORFS) do-finish do-gds
+	test -s $(TILE_RESULTS)/6_final.odb && test -s $(TILE_RESULTS)/6_final.gds
+	touch $@
+
+# One session for each corner, so that no view takes another corner's clock to output.
 $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.sha
 	mkdir -p $(TILE_VIEWS)
 	rm -f $(TILE_VIEWS)/*
-	for corner in slow fast; do \
-	  $(TILE_ORFS) CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) VIEW_SOURCE=3_place \
+	for corner in slow typical fast; do \
+	  $(TILE_ORFS) CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) VIEW_SOURCE=6_final \
 	    RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
 	  test -s $(TILE_VIEWS)/nsc_tile_$$corner.lib || exit 1; \
 	done
@@ -95,7 +134,10 @@ $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.sha
 tile-report: tile-place
 	$(TILE_ORFS) REPORT_SOURCE=3_place RUN_SCRIPT=$(CURDIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_place run
 
-# Layout pictures for the run records, as runs/LEVEL_place_RUN.png
+tile-report-final: tile-final
+	$(TILE_ORFS) REPORT_SOURCE=6_final RUN_SCRIPT=$(CURDIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_final run
+
+# Layout pictures for the run records, as runs/LEVEL_STAGE_RUN.png
 RUN ?= 1
 PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fake*.lef $(TILE_VIEWS)/nsc_tile.lef
 define layout_picture
@@ -105,9 +147,12 @@ define layout_picture
 	test -s $(3)
 endef
 
-.PHONY: tile-picture core-picture
+.PHONY: tile-picture tile-route-picture core-picture
 tile-picture: tile-place
 	$(call layout_picture,$(TILE_RESULTS)/3_place.odb,$(TILE_STAMPS)/3_place,runs/tile_place_$(RUN).png,400,800)
+
+tile-route-picture: tile-final
+	$(call layout_picture,$(TILE_RESULTS)/6_final.odb,$(TILE_STAMPS)/6_final,runs/tile_route_$(RUN).png,400,800)
 
 core-picture: core-place
 	$(call layout_picture,$(CORE_RESULTS)/3_place.odb,$(CORE_STAMPS)/3_place,runs/core_place_$(RUN).png,800,450)

@@ -15,9 +15,13 @@ for path in sorted(glob.glob(f"{flow}/platforms/asap7/verilog/stdcell/*.v")):
     text = open(path).read()
     for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.M | re.S):
         primitives.setdefault(match[1], match[0])
-    for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", text, re.M | re.S):
-        # Timing checks and path delays are of no use without delays, and Icarus refuses some.
-        modules.setdefault(match[1], re.sub(r"\bspecify\b.*?\bendspecify\b", "", match[0], flags=re.S))
+    for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\b\s*(?:\(([^)]*)\))?.*?^endmodule", text, re.M | re.S):
+        # Timing checks and path delays are of no use without delays, and Icarus refuses some. The
+        # checks also drove each input's delayed copy, which the function reads, so those become wires.
+        body = re.sub(r"\bspecify\b.*?\bendspecify\b", "", match[0], flags=re.S)
+        ports = [port.strip() for port in (match[2] or "").split(",")]
+        copies = "".join(f"\tassign delayed_{port} = {port};\n" for port in ports if re.search(rf"\bdelayed_{port}\b", body))
+        modules.setdefault(match[1], re.sub(r"^endmodule", copies + "endmodule", body, flags=re.M))
 
 if not modules:
     sys.exit(f"no cell models found under {flow}/platforms/asap7/verilog/stdcell")

@@ -25,30 +25,48 @@ for name, (cell, pins) in instances.items():
 flops = [name for name, (cell, _) in instances.items() if cell.startswith("SDF")]
 
 # TRACE
-# From each scan input, follow SI pins; buffers and inverters between stages are passed through.
+# From each scan input, follow SI pins. Between two stages the path may pass hold and repair
+# buffers or inverters, so the next SI is searched breadth-first through those cells only.
+def next_stage(net):
+    frontier = [net]
+    visited = set(frontier)
+    for _ in range(8):
+        found = [name for wire in frontier for name, cell, pin in loads[wire] if pin == "SI"]
+        if found:
+            return found[0], None
+        ends = [wire for wire in frontier if wire.startswith("scan_out[")]
+        if ends:
+            return None, ends[0]
+        following = []
+        for wire in frontier:
+            for name, cell, pin in loads[wire]:
+                if pin == "A" and cell.startswith(("BUF", "INV", "HB")):
+                    output = instances[name][1].get("Y")
+                    if output and output not in visited:
+                        visited.add(output)
+                        following.append(output)
+        frontier = following
+    return None, None
+
+
 failed = False
 expected = {}
 on_chain = set()
 for chain in (0, 1):
     net = f"scan_in[{chain}]"
     count = 0
-    for _ in range(len(instances)):
-        following = [(name, cell, pin) for name, cell, pin in loads[net] if pin in ("SI", "A")]
-        if not following:
+    end = None
+    while True:
+        flop, end = next_stage(net)
+        if flop is None or flop in on_chain:
             break
-        name, cell, pin = following[0]
-        pins = instances[name][1]
-        if pin == "SI":
-            count += 1
-            on_chain.add(name)
-            net = pins.get("QN") or pins.get("Q")
-        else:
-            net = pins.get("Y")
-        if net == f"scan_out[{chain}]":
-            break
+        count += 1
+        on_chain.add(flop)
+        pins = instances[flop][1]
+        net = pins.get("QN") or pins.get("Q")
     expected[chain] = count
-    print(f"netlist chain {chain}: {count} flops from scan_in[{chain}], ends on net {net}")
-    if net != f"scan_out[{chain}]":
+    print(f"netlist chain {chain}: {count} flops from scan_in[{chain}], ends at {end or net}")
+    if end != f"scan_out[{chain}]":
         print(f"FAIL chain {chain} does not reach scan_out[{chain}]")
         failed = True
 missing = [name for name in flops if name not in on_chain]

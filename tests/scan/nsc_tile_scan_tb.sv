@@ -62,9 +62,9 @@ module nsc_tile_scan_tb;
       flop_count[chain] = 0;
       for (lag = 0; lag < LONGEST + 1 && flop_count[chain] == 0; lag++) begin
         polarity = seen[chain][lag] ^ shifted[chain][0];
-        agrees = 1'b1;
+        agrees = ~$isunknown(polarity);
         for (cycle = lag; cycle < CYCLES; cycle++) begin
-          if (seen[chain][cycle] !== (shifted[chain][cycle - lag] ^ polarity)) begin
+          if (seen[chain][cycle] !== (shifted[chain][cycle - lag] ^ polarity) || $isunknown(seen[chain][cycle])) begin
             agrees = 1'b0;
           end
         end
@@ -74,7 +74,8 @@ module nsc_tile_scan_tb;
         end
       end
       if (flop_count[chain] == 0) begin
-        $display("SCAN chain %0d: FAIL, no shift of up to %0d flops explains scan_out[%0d]", chain, LONGEST, chain);
+        $display("SCAN chain %0d: FAIL, no shift of up to %0d flops explains scan_out[%0d], last seen %b",
+                 chain, LONGEST, chain, seen[chain][CYCLES - 1]);
       end else begin
         $display("SCAN chain %0d: %0d flops, output %s", chain, flop_count[chain], inverted[chain] ? "inverted" : "true");
       end
