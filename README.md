@@ -17,22 +17,25 @@ and the whole sign-off run are still to come.
 ## Targets and results
 
 Figures come from the runs named, on commit `c269663` for the flow and
-`3e394b2` for the bench and mutants (the RTL is the same in both).
+`962b602` for the bench and mutants (the RTL is the same in both). The checks
+of gating, reset and scan ran on commit `ff8bb6f`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Full tick, slot read to last sweep update | at most 300 cycles | 295 | bench `workload` |
 | Synaptic updates per cycle, full load | at least 256 | 256 | bench `workload` |
 | Bench runs (twelve, self-checking) | all pass | 12 of 12 | sign-off `bench` |
-| Mutants caught, core draw | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `mutants_1` run 2 |
-| Mutants caught, tile draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `mutants_1` run 2 |
+| Mutants caught, core draw | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `mutants_1` run 3 |
+| Mutants caught, tile draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `mutants_1` run 3 |
 | Tile cells | planned 22,000, at most 44,000 | 23,477 synthesized, 22,658 placed | `tile_place_1` |
 | Core-level cells | planned 10,000, at most 20,000 | 15,986 synthesized | `core_place_1` |
 | Tile utilization | 58% | 57% | `tile_place_1` |
 | Placed setup at SS, tile | WNS no worse than -45 ps | +172.3 ps, TNS 0 | `tile_place_1` |
 | Placed setup at SS, core | WNS no worse than -45 ps | +60.3 ps, TNS 0 | `core_place_1` |
 | SLVT share | at most 28% of cells | tile 27.4%, core 20.2% (placed) | `tile_place_1`, `core_place_1` |
-| Flops behind clock gates | at least 90% | not measured yet | |
+| Flops behind clock gates | at least 90% | 98.2% of 29,260 | `scripts/check_gating.py` on the placed levels |
+| No control output unknown after reset | none | none | `scripts/check_reset_x.sh` (Icarus, four-state) |
+| Scan shift through every tile chain | every flop on a chain, at most 2,000 a chain | 1,657 and 1,656 flops shift | `scripts/check_scan.py` on the tile after its clock tree |
 | Setup and hold at SS and FF, routed | no negative slack | not run yet | |
 | Idle and 10% power, as shares of full load | at most 15% and 30% | not run yet | |
 | Static IR drop | tile 0.6%, core 1.8% | not run yet | |
@@ -53,12 +56,17 @@ Open:
 - Clock trees, routing, GDS, views for hand-off, and the whole sign-off run at
   either level. Until then only `lock`, `design`, `bench`, `mutants` and the
   early sign-off have run.
-- The bench's twelve runs take 41 s in all, above the 40 s that sign-off
-  advises for gate-level and mutant runs.
+- The bench's twelve runs take 55 s in all, above the 40 s that sign-off
+  advises for gate-level and mutant runs, because every AHB access crosses a
+  four-phase handshake.
 - Two mutant survivors are real gaps in the bench (a weight bit and a leak bit
   whose random values happen to be 0); see `runs/mutants_1.rst`.
-- The project's own checks of scan shift, four-state reset, flat timing,
-  power ratios and gating share are not written yet.
+- The project's own checks of flat timing across the levels, idle and 10%
+  power ratios, and clock slew are not written yet. The scan shift check has
+  run on the tile only; the core's chains are not stitched.
+- Each case of the second design review has a planted fault in
+  `tests/faults/` that the bench catches; the sign-off `faults` check that
+  plants them has not run yet, since it belongs to the whole run.
 
 ## Tools
 
@@ -78,7 +86,8 @@ It runs sign-off's `lock`, `design`, `bench` and `mutants` at both levels, and,
 beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
-both levels. It takes about 15 minutes from a clean checkout.
+both levels, and the four-state reset simulation. It took 15 minutes from a
+clean checkout on this machine's 15 cores.
 
 The flow, stage by stage, each redone only when the content of its inputs
 changes (`build/` may start empty):
