@@ -1,14 +1,15 @@
 Gayal-NSC integration notes
 ===========================
 
-Gayal-NSC is one neurosynaptic core of the mesh, a hard block of about
-470 x 260 um in ASAP7. It runs on ``core_clk`` at 1.1 GHz, takes spike
+Gayal-NSC is one neurosynaptic core of the mesh, a hard block of
+511.5 x 287.3 um in ASAP7 as the floorplan script derived it in run
+core_place_1. It runs on ``core_clk`` at 1.1 GHz, takes spike
 packets from the router below it, sends fired spikes to the router above it,
 and is configured over an AHB-Lite slave on ``fab_clk`` at 500 MHz. These
 notes cover what the chip must provide and what it can rely on. The ports
-and registers are specified in Gayal-NSC interface, and the outline and
-power figures here are estimates until the floorplan script and the power
-runs replace them.
+and registers are specified in Gayal-NSC interface. The outline may still move
+with the clock tree and routing, and the power figures wait for the power
+runs.
 
 Pin edges
 ---------
@@ -98,10 +99,12 @@ Spike timing
 
 A target entry's delay is 1 to 31 ticks, and an outgoing packet carries the
 tick that swept the neuron plus that delay. With ticks back to back, the
-fired neurons of tick *T* drain while tick *T* + 1 starts. The receiving
-core has then already read slot *T* + 1, so a packet with a delay of 1
-arrives late and is dropped there. Software should program delays of 2 or
-more. A delay of 0 is never delivered.
+fired neurons of tick *T* drain while tick *T* + 1 starts. A packet with a
+delay of 1 that reaches the receiving core after it has read slot *T* + 1
+is late and is dropped there, and under full load most of them do.
+Software should program delays of 2 or more, which are always delivered as
+long as ``tick_in`` comes no faster than a fully loaded tick (288 cycles).
+A delay of 0 is never delivered.
 
 A core stores a packet only if its delivery tick lies 1 to 32 ticks after
 the newest tick whose slot has been read and cleared. Everything else is
@@ -136,8 +139,8 @@ Supply and bumps
 The core has no supply pins on its edges. Supply enters from a bump array
 at 50 um pitch over the whole core, with VDD and VSS alternating in a
 checkerboard. Each bump lands on the core's M9 straps, and M8 and M9 carry
-only the supply mesh. Over the estimated outline that is about 9 x 5 = 45
-bumps, and the floorplan script places them from the final outline.
+only the supply mesh. Over the outline of run core_place_1 the floorplan
+script places 60 bumps, and it places them again from the final outline.
 
 The core's IR budget is 3% at 1.25 times full-load power, from the bumps to
 the cells. The drop in the package up to the bumps is outside it. The core
