@@ -342,8 +342,23 @@ The first sizes are estimates from the planned cell counts.
 
 These figures are estimates. The floorplan script derives the tile size,
 the core outline, the macro and pin placement and the bump map from the
-synthesized tile area and these rules, and its figures replace the ones
-above when it has run.
+synthesized tile area and these rules. In runs tile_place_1 and
+core_place_1 it gave these figures, which replace the estimates:
+
+===========================  ====================  ======================
+Figure                       Estimate              Floorplan script
+===========================  ====================  ======================
+Tile cells after scan swap   2,900 um2             3,256.7 um2
+Tile die                     50 x 100 um           55.188 x 108.000 um
+Tile channels                8 um                  8.748 um
+Core die                     470 x 260 um          511.488 x 287.280 um
+Bumps                        45                    60
+===========================  ====================  ======================
+
+The tile came out larger than the estimate because synthesis gave 23,477
+cells (the estimate assumed 22,200). The core is taller because the
+script leaves 10.8 um of clearance at each macro for hold buffers on the
+macros' pins.
 
 Layers and power grid
 ---------------------
@@ -357,9 +372,8 @@ supply                  M1 rails, M2, straps on M5 and M6,  mesh on M7 to M9 ove
 ======================  ==================================  ================================
 
 Supply enters from a bump array at 50 um pitch over the whole core, with
-VDD and VSS alternating in a checkerboard. Over a 470 x 260 um core that is
-about 9 x 5 = 45 bumps, an estimate until the script places them from the
-outline. For IR analysis each bump feeds the M9 straps under its landing pad
+VDD and VSS alternating in a checkerboard. Over the 511.5 x 287.3 um core
+of run core_place_1 the script places 60 bumps. For IR analysis each bump feeds the M9 straps under its landing pad
 as points.
 
 IR drop
