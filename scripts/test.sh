@@ -5,9 +5,9 @@ LOGS=build/test
 mkdir -p $LOGS
 rm -f $LOGS/*.log
 
-signoff run signoff/nsc_core.toml --only lock,design,bench,mutants --out build/test/core > $LOGS/core.log 2>&1 &
+signoff run signoff/nsc_core.toml --only lock,design,bench,coverage,mutants --out build/test/core > $LOGS/core.log 2>&1 &
 core=$!
-signoff run signoff/nsc_tile.toml --only lock,design,bench,mutants --out build/test/tile > $LOGS/tile.log 2>&1 &
+signoff run signoff/nsc_tile.toml --only lock,design,bench,coverage,mutants --out build/test/tile > $LOGS/tile.log 2>&1 &
 tile=$!
 scripts/ci_flow.sh > $LOGS/flow.log 2>&1 &
 flow=$!

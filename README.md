@@ -25,6 +25,7 @@ of gating, reset and scan ran on commit `ff8bb6f`.
 | Full tick, slot read to last sweep update | at most 300 cycles | 295 | bench `workload` |
 | Synaptic updates per cycle, full load | at least 256 | 256 | bench `workload` |
 | Bench runs (twelve, self-checking) | all pass | 12 of 12 | sign-off `bench` |
+| RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.8%, tile 99.2% and 97.6% | sign-off `coverage` on `bbcd6b8` |
 | Mutants caught, core draw | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `mutants_1` run 3 |
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `mutants_1` run 3 |
 | Tile cells | planned 22,000, at most 44,000 | 23,477 synthesized, 22,658 placed | `tile_place_1` |
@@ -82,7 +83,7 @@ The test that CI runs:
 
     make test
 
-It runs sign-off's `lock`, `design`, `bench` and `mutants` at both levels, and,
+It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, and,
 beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
