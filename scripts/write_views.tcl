@@ -1,19 +1,30 @@
 # TILE VIEWS
-# The make target runs one session for each corner, so that a view never takes the other
-# corner's clock to output.
+# The make target runs one session for each corner, so that a view never takes another corner's
+# clock to output.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
-read_sdc $::env(NSC_CONSTRAINTS)/$::env(DESIGN_NAME)_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-# write_timing_model would count the clock port's driver into every arc, so the clock port
-# gets an ideal driver here.
-set_drive 0 [get_ports core_clk]
-set_clock_latency -source 0 [all_clocks]
-
 set corner $::env(CORNERS)
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# CONSTRAINTS
+# write_timing_model counts an input's driving cell into every arc, so the view is written from
+# the functional SDC without its set_driving_cell.
+set sdc_file [open $::env(NSC_CONSTRAINTS)/$::env(DESIGN_NAME)_func.sdc]
+set constraints [regsub -all -line {^set_driving_cell .*$} [read $sdc_file] ""]
+close $sdc_file
+set view_sdc $::env(OBJECTS_DIR)/view_$corner.sdc
+set sdc_file [open $view_sdc w]
+puts $sdc_file $constraints
+close $sdc_file
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {

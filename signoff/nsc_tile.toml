@@ -14,6 +14,14 @@ sdc = ["constraints/nsc_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/nsc_tile_shift.sdc"]
 
+# Scan chains are stitched by location after placement, so the RTL's scan outputs are tied low and
+# its scan inputs are unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the two scan chains are stitched in the layout, after placement"
+
 # The core's bench drives the tile where it stands, so its macros need models here too.
 [[macro]]
 name = "fakeregfile_64x64"

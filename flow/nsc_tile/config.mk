@@ -29,6 +29,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
@@ -43,6 +44,17 @@ export POST_GLOBAL_PLACE_TCL = $(NSC_ROOT)/flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(NSC_ROOT)/flow/global_connect.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 
+# CLOCK TREE
+# Scan chains are stitched by location before the tree is built. Timing repair waits for the
+# tree, since the port budgets count from its mean arrival and SDC_FILE is unset by then.
+export NSC_SCRIPTS = $(NSC_ROOT)/scripts
+export NSC_FLOW_SDC = $(NSC_CONSTRAINTS)/nsc_tile_flow.sdc
+export PRE_CTS_TCL = $(NSC_ROOT)/flow/nsc_tile/pre_cts.tcl
+export POST_CTS_TCL = $(NSC_ROOT)/flow/nsc_tile/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(NSC_ROOT)/flow/nsc_tile/post_global_route.tcl

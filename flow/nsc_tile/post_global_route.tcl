@@ -1,0 +1,1 @@
+source $::env(NSC_SCRIPTS)/stage_figures.tcl
