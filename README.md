@@ -11,8 +11,9 @@ design has full scan and clock gating.
 
 ![Core placed, run core_place_1](runs/core_place_1.png)
 
-The design is not signed off. Both levels are placed; clock trees, routing, GDS
-and the whole sign-off run are still to come.
+The design is not signed off. Both levels are placed, and the tile has its scan
+chains, clock tree and global route; detailed routing, GDS and the whole
+sign-off run are still to come.
 
 ## Targets and results
 
@@ -37,7 +38,8 @@ of gating, reset and scan ran on commit `ff8bb6f`.
 | Flops behind clock gates | at least 90% | 98.2% of 29,260 | `scripts/check_gating.py` on the placed levels |
 | No control output unknown after reset | none | none | `scripts/check_reset_x.sh` (Icarus, four-state) |
 | Scan shift through every tile chain | every flop on a chain, at most 2,000 a chain | 1,657 and 1,656 flops shift | `scripts/check_scan.py` on the tile after its clock tree |
-| Setup and hold at SS and FF, routed | no negative slack | not run yet | |
+| Setup and hold at SS and FF, tile at global route | no negative slack | setup +0.2 ps, hold +19.9 ps (flow's figures) | `tile_grt_1` |
+| Setup and hold at SS and FF, routed, by sign-off | no negative slack | not run yet | |
 | Idle and 10% power, as shares of full load | at most 15% and 30% | not run yet | |
 | Static IR drop | tile 0.6%, core 1.8% | not run yet | |
 | DRC, LVS, antennas | clean | not run yet | |
@@ -53,10 +55,14 @@ Closed:
   both levels on the floorplan that `scripts/floorplan.py` derives.
 
 Open:
-- Scan chains are not stitched; the RTL ties the scan outputs low.
-- Clock trees, routing, GDS, views for hand-off, and the whole sign-off run at
-  either level. Until then only `lock`, `design`, `bench`, `mutants` and the
-  early sign-off have run.
+- The core's scan chains are not stitched; the tile's two chains are.
+- Detailed routing, GDS and views of the tile; the core's clock tree and
+  routing; the whole sign-off run at either level. Until then only `lock`,
+  `design`, `bench`, `coverage`, `mutants` and the early sign-off have run.
+- The tile's clock insertion is about 400 ps at SS and hold repair added
+  about 3,000 buffers, mostly on scan inputs (`runs/tile_grt_1.rst`).
+- The tile's detailed routing ended its first run with 9 stubborn violations
+  near the supply grid's via stacks on M3.
 - The bench's twelve runs take 55 s in all, above the 40 s that sign-off
   advises for gate-level and mutant runs, because every AHB access crosses a
   four-phase handshake.
@@ -93,7 +99,7 @@ clean checkout on this machine's 15 cores.
 The flow, stage by stage, each redone only when the content of its inputs
 changes (`build/` may start empty):
 
-    make tile-synth tile-floorplan tile-place tile-views
+    make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views
     make core-synth core-floorplan core-place
     make tile-picture core-picture RUN=2
 
