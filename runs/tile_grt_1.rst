@@ -3,8 +3,8 @@ Tile clock tree and global route, run 1
 
 The placed tile was taken through scan stitching, the clock tree, timing
 repair on the built tree and global routing (``make tile-grt``, 8 threads).
-Detailed routing was still running when these figures were taken, so this
-record stops at global route.
+Detailed routing was stopped before it ended, so this record stops at
+global route.
 
 Scan chains were stitched by location before the tree, in bands 2.7 um high
 that alternate direction, one chain for each half of the tile::
@@ -54,8 +54,9 @@ read it: its functional mode holds ``scan_en`` at 0 by case analysis, and its
 shift mode times ``scan_en`` at 10 ns. Hold on those paths is still repaired.
 
 Detailed routing went from 11,536 violations to 9 in six iterations (12, 18
-and 18 minutes for the first three) and was in its stubborn-tiles
-iterations when this record was written. The 9 are signal wires too close
+and 18 minutes for the first three) and was stopped in its stubborn-tiles
+iterations, still at 9, after about 70 minutes; no routed database was
+kept. The 9 are signal wires too close
 to, or shorted with, supply shapes on M3 and one V4 via spacing on a clock
 net, near the grid's M2 to M5 via stacks. Not run yet: detailed routing to
 the end, fill, GDS, the routed views and the tile's whole sign-off.
