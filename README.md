@@ -33,7 +33,7 @@ of gating, reset and scan ran on commit `ff8bb6f`.
 | Core-level cells | planned 10,000, at most 20,000 | 15,986 synthesized | `core_place_1` |
 | Tile utilization | 58% | 57% | `tile_place_1` |
 | Placed setup at SS, tile | WNS no worse than -45 ps | +172.3 ps, TNS 0 | `tile_place_1` |
-| Placed setup at SS, core | WNS no worse than -45 ps | +60.3 ps, TNS 0 | `core_place_1` |
+| Placed setup at SS, core | WNS no worse than -45 ps | +60.3 ps, TNS 0 (with a 10% derate on the tile's view, since removed) | `core_place_1` |
 | SLVT share | at most 28% of cells | tile 27.4%, core 20.2% (placed) | `tile_place_1`, `core_place_1` |
 | Flops behind clock gates | at least 90% | 98.2% of 29,260 | `scripts/check_gating.py` on the placed levels |
 | No control output unknown after reset | none | none | `scripts/check_reset_x.sh` (Icarus, four-state) |
@@ -61,8 +61,8 @@ Open:
   `design`, `bench`, `coverage`, `mutants` and the early sign-off have run.
 - The tile's clock insertion is about 400 ps at SS and hold repair added
   about 3,000 buffers, mostly on scan inputs (`runs/tile_grt_1.rst`).
-- The tile's detailed routing ended its first run with 9 stubborn violations
-  near the supply grid's via stacks on M3.
+- The tile's first detailed route was stopped at 9 stubborn violations near
+  the supply grid's via stacks on M3; no routed database was kept.
 - The bench's twelve runs take 55 s in all, above the 40 s that sign-off
   advises for gate-level and mutant runs, because every AHB access crosses a
   four-phase handshake.
