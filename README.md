@@ -96,6 +96,17 @@ connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
 both levels, and the four-state reset simulation. It took 15 minutes from a
 clean checkout on this machine's 15 cores.
 
+Each of the project's own checks has been seen to fail on a bad input:
+
+| Check | Bad input | What it printed |
+|---|---|---|
+| CI constraint check (`scripts/ci_flow.sh`) | a false path to a port that does not exist | `STA-0366 port 'no_such_port' not found`, `STA-0473 no valid objects` |
+| `scripts/check_floorplan.py` | a scan enable disconnected, `MAX_ROUTING_LAYER = M7` | `FAIL scan pins`, `FAIL top routing layer` |
+| `scripts/check_reset_x.sh` | `tests/faults/spike_out_valid_reset.patch` | `RESET_X FAIL: 28 cycles with an unknown control output` |
+| `scripts/check_gating.py` | the core's database alone | `FAIL gating: ... 81.3%, limit 90%` |
+| `scripts/check_scan.py` | the tile's placed netlist, before stitching | `SCAN FAIL`, no flop on a chain |
+| the bench | the six other patches in `tests/faults/` | a `BENCH FAIL` line in the run named for each case |
+
 The flow, stage by stage, each redone only when the content of its inputs
 changes (`build/` may start empty):
 
