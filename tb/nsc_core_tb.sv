@@ -40,6 +40,7 @@ module nsc_core_tb;
   localparam int AFTER_CORE_RESET  = 8;
   localparam int RESET_DURING      = 9;
   localparam int RESET_CORE        = 10;
+  localparam int COMPLEMENT        = 11;
   localparam int CAPTURE           = 15;
 
   // REGISTERS
@@ -741,6 +742,9 @@ module nsc_core_tb;
     for (int i = 0; i < int'(word[111:96]); i++) begin
       state = xorshift(state);
       value = word[31:0] != 0 ? word[63:32] + state % word[31:0] : state;
+      if (word[144 + COMPLEMENT]) begin
+        value = ~value;
+      end
       simple_access(OP_WRITE, word[143:128] + 16'(4 * stride * i), value, 16'd0, 32'd0);
     end
   endtask

@@ -55,6 +55,7 @@ AFTER_FAB_RESET = 1 << 7
 AFTER_CORE_RESET = 1 << 8
 RESET_DURING = 1 << 9
 RESET_CORE = 1 << 10
+COMPLEMENT = 1 << 11
 CAPTURE = 1 << 15
 
 # READY MODES
@@ -71,6 +72,9 @@ SLOT_LEAD = 12              # a pending tick's slot read ahead of the end of the
 ACCESS_HOLD = 8             # a pending tick's slot read held back for a table access in the gap
 MINIMUM_RESET = 36          # 32.7 ns holds 32 core_clk and 16 fab_clk edges
 INFINITE = 1 << 40
+
+# Stored neuron fields and their widths
+FIELD_BITS = {0: 9, 1: 9, 2: 9, 3: 9, nsc.LEAK: 9, nsc.THRESHOLD: 20}
 
 
 def gap_address(address):
@@ -137,6 +141,7 @@ class Script:
         self.gap_access_times = []
         self.access_hold = 0
         self.steps = 0
+        self.observed = {}          # (neuron, field): bits seen at 0, bits seen at 1
 
     # EVENTS
 
@@ -175,6 +180,10 @@ class Script:
         value = response.value
         if low is None and response.low is not None:
             low, high = response.low, response.high
+        field = (address >> 2) & 7
+        if address >> 13 == nsc.NEURON >> 13 and field in FIELD_BITS and low is None and alternative is None \
+                and mask == nsc.WORD_MASK and not flags & RESPONSE_ANY:
+            self.observe((address >> 5) & 255, field)
         if low is not None:
             self.emit(OP_READ, flags | VALUE_RANGE, address, hsize, small, medium, low, high, mask)
         elif alternative is not None:
@@ -403,15 +412,27 @@ class Script:
                     self.write(nsc.XBAR_STAGE + 4 * k, word)
             self.write(nsc.XBAR_CMD, 0x100 | axon)
 
-    def series(self, base, stride, count, low, span):
-        """count writes at base + 4 * stride * i of low + (random mod span), or of a random word when span is 0."""
-        seed = self.random.getrandbits(32) | 1
+    def observe(self, neuron, field):
+        """Marks every bit of a stored field as seen by the bench at its value in the model."""
+        value = self.model.read(nsc.neuron_address(neuron, field)).value
+        width = (1 << FIELD_BITS[field]) - 1
+        zeros, ones = self.observed.get((neuron, field), (0, 0))
+        self.observed[(neuron, field)] = (zeros | ~value & width, ones | value & width)
+
+    def series(self, base, stride, count, low, span, seed=None, complement=False):
+        """count writes at base + 4 * stride * i of low + (random mod span), or of a random word when span is 0,
+        each inverted when complement is set."""
+        if seed is None:
+            seed = self.random.getrandbits(32) | 1
         generator = Xorshift(seed)
         for i in range(count):
             x = generator.next()
             value = low + x % span if span else x
+            if complement:
+                value = ~value
             self.model.write(base + 4 * stride * i, value & nsc.WORD_MASK)
-        self.emit(OP_SERIES, address=base, small=stride, medium=count, data=seed, second=low, mask=span)
+        self.emit(OP_SERIES, COMPLEMENT if complement else 0, address=base, small=stride, medium=count, data=seed,
+                  second=low, mask=span)
 
     def row_series(self, first, count, stride=1, density=ROWS_HALF, word=0, keep=nsc.WORD_MASK, force=0, changes=1, ones=0):
         """Rows that share staging words: all eight words first, then new words for each row.
@@ -542,14 +563,23 @@ def random_rows(script, axons, density=ROWS_HALF, word=0, keep=nsc.WORD_MASK, fo
     script.row_series(first, len(axons), stride, density, word, keep, force, ones=ones)
 
 
-def random_neurons(script, neurons, weights=(-100, 150), leaks=(-40, 40), thresholds=(2000, 20000)):
+NEURON_ORDER = (nsc.THRESHOLD, 0, 1, 2, 3, nsc.LEAK)
+
+
+def neuron_seeds(script):
+    return {field: script.random.getrandbits(32) | 1 for field in NEURON_ORDER}
+
+
+def random_neurons(script, neurons, weights=(-100, 150), leaks=(-40, 40), thresholds=(2000, 20000), seeds=None,
+                   fields=NEURON_ORDER, complement=False):
     # The threshold goes first, so that a write to another field that also lands in it shows at readback.
     first, stride, count = neurons.start, neurons.step, len(neurons)
-    script.series(nsc.neuron_address(first, nsc.THRESHOLD), 8 * stride, count, thresholds[0],
-                  thresholds[1] - thresholds[0] + 1)
-    for field in range(4):
-        script.series(nsc.neuron_address(first, field), 8 * stride, count, weights[0], weights[1] - weights[0] + 1)
-    script.series(nsc.neuron_address(first, nsc.LEAK), 8 * stride, count, leaks[0], leaks[1] - leaks[0] + 1)
+    ranges = {nsc.THRESHOLD: thresholds, nsc.LEAK: leaks}
+    for field in NEURON_ORDER:
+        if field in fields:
+            low, high = ranges.get(field, weights)
+            seed = seeds[field] if seeds else None
+            script.series(nsc.neuron_address(first, field), 8 * stride, count, low, high - low + 1, seed, complement)
 
 
 def random_types(script):
@@ -596,14 +626,34 @@ def workload():
     s.write_types(random_types(s))
     s.write_targets(random_targets(s))
     random_rows(s, range(256), force=1 << 7 | 1 << 8, ones=0b110)
-    random_neurons(s, range(32))
-    random_neurons(s, range(96, 256))
-    saturating_neurons(s)
+    groups = [(range(32), neuron_seeds(s)), (range(96, 256), neuron_seeds(s))]
+    fields = saturating_fields(s)
     # Neuron 7 climbs into positive saturation and neuron 8 into negative saturation.
-    s.write_neuron(7, [255, 255, 255, -256], 100, nsc.MEMBRANE_MAX)
-    s.write_neuron(8, [-256, -256, -256, 255], -256, nsc.MEMBRANE_MAX)
+    fields[7] = (nsc.MEMBRANE_MAX, [255, 255, 255, -256], 100)
+    fields[8] = (nsc.MEMBRANE_MAX, [-256, -256, -256, 255], -256)
+
+    # Every weight and leak is loaded first as the complement of its final value, so that each stored bit holds
+    # both values in turn. One full-load tick at thresholds that nothing reaches shows them in the membranes.
+    for neurons, seeds in groups:
+        random_neurons(s, neurons, seeds=seeds, fields=[nsc.THRESHOLD])
+        random_neurons(s, neurons, seeds=seeds, fields=[0, 1, 2, 3, nsc.LEAK], complement=True)
+    for neuron, (_, weights, leak) in sorted(fields.items()):
+        s.write_fields(neuron, nsc.MEMBRANE_MAX, [~weight for weight in weights], ~leak)
+    raised = {neuron: s.model.threshold[neuron] for neuron in range(256)
+              if complement_sum(s, neuron) >= s.model.threshold[neuron]}
+    for neuron in raised:
+        s.write(nsc.neuron_address(neuron, nsc.THRESHOLD), nsc.MEMBRANE_MAX)
     s.barrier()
     s.bring_up(5)
+    complement_tick(s)
+    for neuron, threshold in raised.items():
+        s.write(nsc.neuron_address(neuron, nsc.THRESHOLD), threshold & nsc.WORD_MASK)
+
+    for neurons, seeds in groups:
+        random_neurons(s, neurons, seeds=seeds, fields=[0, 1, 2, 3, nsc.LEAK])
+    for neuron, (threshold, weights, leak) in sorted(fields.items()):
+        s.write_neuron(neuron, threshold=threshold)
+        s.write_neuron(neuron, weights, leak)
     s.clear_counters()
     s.barrier()
     s.deadlines = True
@@ -660,13 +710,46 @@ def workload():
     s.read(nsc.ROW_OPS)
     s.read(nsc.ROW_CYCLES)
     full_readback(s)
+
+    # Complemented thresholds
+    for neurons, seeds in groups:
+        random_neurons(s, neurons, seeds=seeds, fields=[nsc.THRESHOLD], complement=True)
+    for neuron, (threshold, _, _) in sorted(fields.items()):
+        s.write(nsc.neuron_address(neuron, nsc.THRESHOLD), ~threshold & nsc.WORD_MASK)
+    for neuron in range(256):
+        s.read(nsc.neuron_address(neuron, nsc.THRESHOLD))
     s.barrier()
     return s
 
 
-def saturating_neurons(s):
+def complement_sum(s, neuron):
+    model = s.model
+    total = sum(model.weight[neuron][model.axon_type[axon]] for axon in range(256) if model.crossbar[axon] >> neuron & 1)
+    return total + model.leak[neuron]
+
+
+def complement_tick(s):
+    """A tick with every axon active. Each neuron takes every weight at least once and the leak, and nothing fires,
+    so each membrane changes with any one bit of its weights and leak."""
+    for neuron in range(256):
+        kinds = {s.model.axon_type[axon] for axon in range(256) if s.model.crossbar[axon] >> neuron & 1}
+        assert len(kinds) == 4, f"neuron {neuron} misses a weight in the complement tick"
+    s.spike_burst(s.model.tick + 1, (0, 256, 1))
+    s.wait_spikes()
+    s.wait(4)
+    s.tick()
+    assert not s.model.fired[len(s.ticks)], "a neuron fires in the complement tick"
+    s.settle()
+    for neuron in range(256):
+        s.read(nsc.neuron_address(neuron, nsc.MEMBRANE))
+        for field in (0, 1, 2, 3, nsc.LEAK):
+            s.observe(neuron, field)
+
+
+def saturating_fields(s):
     """Tiles 1 and 2 are in every crossbar row. Each local neuron saturates downward in one of them and upward in
     the other, and the membranes show it at readback, or by firing at the highest threshold."""
+    fields = {}
     for neuron in range(32, 96):
         local = neuron % 32
         upward = (local % 2 == 1) == (neuron < 64)
@@ -678,7 +761,8 @@ def saturating_neurons(s):
             weights = [s.random.randint(-256, -230) for _ in range(4)]
             leak = s.random.randint(-20, 0)
             threshold = nsc.MEMBRANE_MAX if neuron < 64 else -100
-        s.write_fields(neuron, threshold, weights, leak)
+        fields[neuron] = (threshold, weights, leak)
+    return fields
 
 
 def idle():
@@ -1839,12 +1923,24 @@ def main():
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent)
     parser.add_argument("runs", nargs="*")
     options = parser.parse_args()
+    observed = {}
     for run in RUNS:
         if options.runs and run.__name__ not in options.runs:
             continue
         script = run()
         events, packets = script.save(options.out)
         print(f"{script.name}: {events} events, {packets} packets, {script.ticks_issued} ticks")
+        for key, (zeros, ones) in script.observed.items():
+            seen_zeros, seen_ones = observed.get(key, (0, 0))
+            observed[key] = (seen_zeros | zeros, seen_ones | ones)
+
+    # Every stored bit of every neuron must be read, or shown in a membrane, at 0 and at 1.
+    if not options.runs:
+        for neuron in range(256):
+            for field, bits in FIELD_BITS.items():
+                zeros, ones = observed.get((neuron, field), (0, 0))
+                width = (1 << bits) - 1
+                assert zeros == width and ones == width, f"neuron {neuron} field {field} is not seen at 0 and 1 in every bit"
 
 
 if __name__ == "__main__":
