@@ -3,6 +3,10 @@
 # its scan input on the south edge to its scan output on the north edge, through bands of rows
 # that alternate in direction. Every flop is on core_clk, and SDFH has only QN, so each stage
 # inverts the shifted data.
+#
+# Flops on one gated clock net are kept together in the chain. Neighbours on different gated
+# branches differ in insertion delay, and ordered by place alone they needed about 3,000 hold
+# buffers on the scan inputs.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set band_height [expr {int(2.7 * $units)}]
@@ -12,7 +16,9 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [$clock_net getName]]
   }
 }
 set flops [lsort -integer -index 1 $flops]
@@ -29,15 +35,44 @@ proc place_beside_port {inst port_name} {
   $inst setPlacementStatus PLACED
 }
 
+# Serpentine key of a point: its band of rows, then x, reversed in odd bands
+proc serpentine_key {x y band_height} {
+  set band [expr {$y / $band_height}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
 foreach chain {0 1} {
-  set order {}
+  # Gated clock groups, in serpentine order of their centres
+  array unset group_flops
   foreach flop [lindex $halves $chain] {
-    lassign $flop inst x y
-    set band [expr {$y / $band_height}]
-    lappend order [list $inst $band [expr {$band % 2 ? -$x : $x}]]
+    lappend group_flops([lindex $flop 3]) $flop
   }
-  set order [lsort -integer -index 2 $order]
-  set order [lsort -integer -index 1 $order]
+  set groups {}
+  foreach clock_net [array names group_flops] {
+    set x_sum 0
+    set y_sum 0
+    foreach flop $group_flops($clock_net) {
+      incr x_sum [lindex $flop 1]
+      incr y_sum [lindex $flop 2]
+    }
+    set count [llength $group_flops($clock_net)]
+    lappend groups [list $clock_net {*}[serpentine_key [expr {$x_sum / $count}] [expr {$y_sum / $count}] $band_height]]
+  }
+  set groups [lsort -integer -index 2 $groups]
+  set groups [lsort -integer -index 1 $groups]
+
+  # Flops of each group in serpentine order
+  set order {}
+  foreach group $groups {
+    set members {}
+    foreach flop $group_flops([lindex $group 0]) {
+      lassign $flop inst x y
+      lappend members [concat $inst [serpentine_key $x $y $band_height]]
+    }
+    set members [lsort -integer -index 2 $members]
+    set members [lsort -integer -index 1 $members]
+    set order [concat $order $members]
+  }
 
   # Scan input buffer
   set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -68,5 +103,5 @@ foreach chain {0 1} {
   [$buffer findITerm Y] connect $output_net
   place_beside_port $buffer "scan_out\[$chain\]"
 
-  utl::info FLW 911 "Scan chain $chain: [llength $order] flops, from scan_in\[$chain\] to scan_out\[$chain\]."
+  utl::info FLW 911 "Scan chain $chain: [llength $order] flops in [llength $groups] clock groups, from scan_in\[$chain\] to scan_out\[$chain\]."
 }

@@ -5,11 +5,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TILE GRID
-# The straps on M6 are the tile's supply pins, and the core's M7 mesh lands on them.
+# The straps on M6 are the tile's supply pins, and the core's M7 mesh lands on them. The M5 pairs
+# stand 10.8 um apart, because at 5.4 um the via stacks from M2 left the detailed router with
+# spacing faults on M3 that it never cleared.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
