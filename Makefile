@@ -13,12 +13,20 @@ test:
 check-gating: tile-place core-place
 	openroad -python -exit scripts/check_gating.py $(TILE_RESULTS)/3_place.odb $(CORE_RESULTS)/3_place.odb
 
-# Scan shift through both chains of the tile's netlist, traced and simulated
-SCAN_STAGE ?= 4_cts
-check-scan:
-	mkdir -p build/scan
-	echo "read_db $(TILE_RESULTS)/$(SCAN_STAGE).odb; write_verilog build/scan/nsc_tile.v" | openroad -no_init -exit
-	python3 scripts/check_scan.py build/scan/nsc_tile.v build/scan
+# Scan shift through every chain of the final netlists, traced and simulated: the tile's two, then
+# the core's seventeen, sixteen of which pass through the tiles
+.PHONY: check-scan-tile check-scan-core
+check-scan: check-scan-tile check-scan-core
+
+check-scan-tile: tile-final
+	mkdir -p build/scan/nsc_tile
+	echo "read_db $(TILE_RESULTS)/6_final.odb; write_verilog build/scan/nsc_tile/nsc_tile.v" | openroad -no_init -exit
+	python3 scripts/check_scan.py nsc_tile build/scan/nsc_tile build/scan/nsc_tile/nsc_tile.v
+
+check-scan-core: core-final check-scan-tile
+	mkdir -p build/scan/nsc_core
+	echo "read_db $(CORE_RESULTS)/6_final.odb; write_verilog build/scan/nsc_core/nsc_core.v" | openroad -no_init -exit
+	python3 scripts/check_scan.py nsc_core build/scan/nsc_core build/scan/nsc_core/nsc_core.v build/scan/nsc_tile/nsc_tile.v
 
 # Four-state reset simulation in Icarus: no control output unknown after reset
 check-reset-x:
@@ -158,13 +166,28 @@ core-picture: core-place
 	$(call layout_picture,$(CORE_RESULTS)/3_place.odb,$(CORE_STAMPS)/3_place,runs/core_place_$(RUN).png,800,450)
 
 # Core
+.PHONY: core-cts core-grt core-route core-final core-views
 core-synth: $(CORE_STAMPS)/synth.done
 core-floorplan: $(CORE_STAMPS)/floorplan.done
 core-place: $(CORE_STAMPS)/place.done
+core-cts: $(CORE_STAMPS)/cts.done
+core-grt: $(CORE_STAMPS)/grt.done
+core-route: $(CORE_STAMPS)/route.done
+core-final: $(CORE_STAMPS)/final.done
+core-views: $(CORE_STAMPS)/views.done
+
+CORE_CTS_HOOKS := flow/nsc_core/pre_cts.tcl flow/nsc_core/post_cts.tcl scripts/core_scan_stitch.tcl scripts/stage_figures.tcl
+CORE_VIEWS := build/nsc_core/views
 
 $(eval $(call content_stamp,$(CORE_STAMPS)/synth.sha,$$(CORE_RTL) $(CORE_SDC) $(CORE_CONFIG) $(TILE_VIEWS)/nsc_tile.lef $(TILE_VIEWS)/nsc_tile_slow.lib $(TILE_VIEWS)/nsc_tile_fast.lib,$(TILE_STAMPS)/views.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/floorplan.sha,$(CORE_RESULTS)/1_2_yosys.v $(CORE_SDC) $(CORE_CONFIG) scripts/floorplan.py scripts/scan_replace.tcl flow/nsc_core/pdn.tcl,$(CORE_STAMPS)/synth.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/place.sha,$(CORE_RESULTS)/2_floorplan.odb $(CORE_RESULTS)/2_floorplan.sdc build/nsc_core/floorplan/pins.tcl $(CORE_CONFIG),$(CORE_STAMPS)/floorplan.done))
+
+$(eval $(call content_stamp,$(CORE_STAMPS)/cts.sha,$(CORE_RESULTS)/3_place.odb $(CORE_RESULTS)/3_place.sdc $(CORE_SDC) $(CORE_CONFIG) $(CORE_CTS_HOOKS),$(CORE_STAMPS)/place.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/grt.sha,$(CORE_RESULTS)/4_cts.odb $(CORE_RESULTS)/4_cts.sdc flow/nsc_core/post_global_route.tcl,$(CORE_STAMPS)/cts.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/route.sha,$(CORE_RESULTS)/5_1_grt.odb $(CORE_RESULTS)/5_1_grt.sdc,$(CORE_STAMPS)/grt.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/final.sha,$(CORE_RESULTS)/5_route.odb $(CORE_RESULTS)/5_route.sdc flow/nsc_core/pre_final_report.tcl $(TILE_RESULTS)/6_final.gds,$(CORE_STAMPS)/route.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/views.sha,$(CORE_RESULTS)/6_final.odb constraints/nsc_core_func.sdc scripts/write_views.tcl,$(CORE_STAMPS)/final.done))
 
 $(CORE_STAMPS)/synth.done: $(CORE_STAMPS)/synth.sha
 	rm -f $(CORE_RESULTS)/1_*
@@ -174,11 +197,44 @@ $(CORE_STAMPS)/synth.done: $(CORE_STAMPS)/synth.sha
 $(CORE_STAMPS)/floorplan.done: $(CORE_STAMPS)/floorplan.sha
 	python3 scripts/floorplan.py core --netlist $(CORE_RESULTS)/1_2_yosys.v --lef $(STD_LEFS) $(TILE_VIEWS)/nsc_tile.lef \
 	  '$(FLOW_HOME)/platforms/asap7/lef/fake*.lef' --out build/nsc_core/floorplan
+	cmp build/nsc_core/floorplan/bumps.toml signoff/nsc_core_bumps.toml || \
+	  (echo "signoff/nsc_core_bumps.toml is out of date: copy build/nsc_core/floorplan/bumps.toml" && false)
 	$(CORE_ORFS) do-floorplan
 	touch $@
 
 $(CORE_STAMPS)/place.done: $(CORE_STAMPS)/place.sha
 	$(CORE_ORFS) do-place
+	touch $@
+
+$(CORE_STAMPS)/cts.done: $(CORE_STAMPS)/cts.sha
+	rm -f $(CORE_RESULTS)/4_*
+	$(CORE_ORFS) do-cts
+	touch $@
+
+$(CORE_STAMPS)/grt.done: $(CORE_STAMPS)/grt.sha
+	rm -f $(CORE_RESULTS)/5_*
+	$(CORE_ORFS) do-grt
+	touch $@
+
+$(CORE_STAMPS)/route.done: $(CORE_STAMPS)/route.sha
+	$(CORE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(CORE_STAMPS)/final.done: $(CORE_STAMPS)/final.sha
+	rm -f $(CORE_RESULTS)/6_*
+	$(CORE_ORFS) do-finish do-gds
+	test -s $(CORE_RESULTS)/6_final.odb && test -s $(CORE_RESULTS)/6_final.gds
+	touch $@
+
+$(CORE_STAMPS)/views.done: $(CORE_STAMPS)/views.sha
+	mkdir -p $(CORE_VIEWS)
+	rm -f $(CORE_VIEWS)/*
+	for corner in slow typical fast; do \
+	  $(CORE_ORFS) CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(CORE_VIEWS) VIEW_SOURCE=6_final \
+	    RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
+	  test -s $(CORE_VIEWS)/nsc_core_$$corner.lib || exit 1; \
+	done
+	test -s $(CORE_VIEWS)/nsc_core.lef
 	touch $@
 
 # The early variant, for CI's early sign-off: the tile stays a black box and no tile view is needed,

@@ -60,7 +60,7 @@ set_output_delay {*}$fabric_outside -max 900 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # RESETS, SCAN AND TEST
-set core_test_inputs [get_ports {core_rst_n scan_en}]
+set core_test_inputs [get_ports {scan_en}]
 set core_test_outputs {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_test_inputs [get_ports "scan_in\[$chain\]"]
@@ -71,7 +71,7 @@ set_input_delay {*}$core_outside -min 0 $core_test_inputs
 set_output_delay {*}$core_outside -max 272.7 $core_test_outputs
 set_output_delay {*}$core_outside -min 0 $core_test_outputs
 
-set fabric_test_inputs [get_ports {fab_rst_n scan_in[16]}]
+set fabric_test_inputs [get_ports {scan_in[16]}]
 set_input_delay {*}$fabric_outside -max 600 $fabric_test_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_test_inputs
 set_output_delay {*}$fabric_outside -max 600 [get_ports {scan_out[16]}]
@@ -79,11 +79,16 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[16]}]
 
 # ASYNCHRONOUS RESETS
 # The core reset pin is asynchronous and enters a reset synchronizer. It is bounded to one core
-# period so that every first stage sees a release in the same cycle.
+# period so that every first stage sees a release in the same cycle. Its input delay counts from
+# the clock's edge at the port rather than from a flop, because the bound ignores clock latency.
+set_input_delay -clock core_clk -max 272.7 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizer's second stage resolves the first, so the reset pin needs no hold check.
 set_false_path -hold -from [get_ports core_rst_n]
 # The fabric reset pin is asynchronous too, and is bounded to one fabric period.
+set_input_delay -clock fab_clk -max 600 [get_ports fab_rst_n]
+set_input_delay -clock fab_clk -min 0 [get_ports fab_rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports fab_rst_n]
 # The fabric reset synchronizer resolves it, so it needs no hold check.
 set_false_path -hold -from [get_ports fab_rst_n]

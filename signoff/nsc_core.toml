@@ -1,4 +1,4 @@
-include = "signoff/nsc_core.limits.toml"
+include = ["signoff/nsc_core.limits.toml", "signoff/nsc_core_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -28,6 +28,17 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "nsc_tile"
+lef = "build/nsc_tile/views/nsc_tile.lef"
+gds = "build/nsc_tile/results/asap7/nsc_tile/base/6_final.gds"
+lib = { slow = "build/nsc_tile/views/nsc_tile_slow.lib", typical = "build/nsc_tile/views/nsc_tile_typical.lib", fast = "build/nsc_tile/views/nsc_tile_fast.lib" }
+
+# Scan chains are stitched in the layout through the tiles, so the RTL's chain 16 output is tied
+# low and its input unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the seventeen scan chains are stitched in the layout, after placement"
 
 # Faults of the second review's cases, each planted in a copy and caught by the bench
 [[fault]]

@@ -46,7 +46,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(NSC_MACRO_LIBS) $(NSC_TILE_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(NSC_MACRO_LIBS) $(NSC_TILE_FAST)
-export HOLD_SLACK_MARGIN = 20
+# Half the tile's hold margin. At 20 ps, hold repair after the tree put in about 3,800 buffers,
+# most of them on scan inputs, and some on port paths that then missed setup.
+export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # FLOORPLAN
@@ -65,6 +67,24 @@ export POST_GLOBAL_PLACE_TCL = $(NSC_ROOT)/flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(NSC_ROOT)/flow/global_connect.tcl
 export PLACE_DENSITY = 0.60
 
+# CLOCK TREE
+# Scan chains are stitched and the SRAM clock pins taken off the net before the tree; timing
+# repair waits for the tree, as in the tile.
+export NSC_SCRIPTS = $(NSC_ROOT)/scripts
+export NSC_FLOW_SDC = $(NSC_CONSTRAINTS)/nsc_core_flow.sdc
+export NSC_TILE_VIEWS
+export PRE_CTS_TCL = $(NSC_ROOT)/flow/nsc_core/pre_cts.tcl
+export POST_CTS_TCL = $(NSC_ROOT)/flow/nsc_core/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(NSC_ROOT)/flow/nsc_core/post_global_route.tcl
+
+# FINISH
+# The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(NSC_ROOT)/flow/nsc_core/pre_final_report.tcl
+export ADDITIONAL_GDS = $(NSC_ROOT)/build/nsc_tile/results/asap7/nsc_tile/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

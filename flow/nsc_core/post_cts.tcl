@@ -1,0 +1,236 @@
+# SRAM CLOCK PINS
+# Each pin goes on the output of the nearest leaf buffer of the ungated core_clk tree.
+proc ungated_leaf {inst} {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[ungated_leaf $inst]} {
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves [list $output [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+        break
+      }
+    }
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 931 "No leaf buffer of the ungated core_clk tree was found."
+}
+
+foreach iterm $::sram_clock_pins {
+  set x [[$iterm getBBox] xMin]
+  set y [[$iterm getBBox] yMin]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  utl::info FLW 932 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]] um from the pin."
+}
+
+# TILE CLOCK TREE
+# A balanced binary tree just south of the tile row, whose tile clock pins lie on the row's south
+# edge: buffers at the midpoints of each pair, each four and all eight pins, fed by a trunk of
+# repeaters from the clock port. The tiles' own insertion is much larger than this tree, so the
+# core's flops are later than the tile pins, and the balance below sets by how much.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc new_buffer {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Drive a list of {iterm x} sinks from a new buffer at their midpoint; returns {input x}
+proc tile_clock_node {sinks name y} {
+  if {[llength $sinks] > 2} {
+    set half [expr {[llength $sinks] / 2}]
+    set sinks [list [tile_clock_node [lrange $sinks 0 [expr {$half - 1}]] ${name}0 $y] \
+      [tile_clock_node [lrange $sinks $half end] ${name}1 $y]]
+  }
+  set x [expr {([lindex $sinks 0 1] + [lindex $sinks end 1]) / 2}]
+  set buffer [new_buffer $name BUFx12_ASAP7_75t_L $x $y]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach sink $sinks {
+    [lindex $sink 0] connect $net
+  }
+  return [list [$buffer findITerm A] $x]
+}
+
+set tile_sinks {}
+foreach iterm $::tile_clock_pins {
+  lappend tile_sinks [list $iterm [[$iterm getBBox] xMin]]
+  set tile_edge [[$iterm getBBox] yMin]
+}
+set tree_y [expr {$tile_edge - $tile_edge % $row_height - 2 * $row_height}]
+lassign [tile_clock_node [lsort -integer -index 1 $tile_sinks] tile_clock_ $tree_y] tree_input centre_x
+
+# Trunk from the port, a repeater every 100 um
+set clock_net [[$block findBTerm core_clk] getNet]
+set core_x [[$block getCoreArea] xMin]
+set spacing [expr {100 * $dbu}]
+set repeaters [expr {($centre_x - $core_x) / $spacing}]
+set sink $tree_input
+for {set index $repeaters} {$index >= 0} {incr index -1} {
+  set buffer [new_buffer tile_clock_trunk_$index BUFx12_ASAP7_75t_L [expr {$core_x + $index * $spacing}] $tree_y]
+  set net [odb::dbNet_create $block tile_clock_trunk_${index}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $sink connect $net
+  set sink [$buffer findITerm A]
+}
+$sink connect $clock_net
+set tile_head $sink
+
+# BALANCE ACROSS LEVELS
+# The core's flops must see the clock when the tiles' flops do, at the tile pins' arrival plus
+# the tiles' insertion from their slow view. Buffers go in front of whichever side is early. The
+# port budgets are read here, on the built tree, and follow their reference flops as the
+# buffers go in.
+set ::clock_tree_built 1
+source $::env(NSC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set view [open $::env(NSC_TILE_VIEWS)/nsc_tile_slow.lib]
+set text [read $view]
+close $view
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> early
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> late
+set tile_insertion [expr {($early + $late) / 2}]
+
+proc tile_pin_arrival {} {
+  sta::worst_slack_cmd max
+  set sum 0
+  set count 0
+  foreach pin [get_pins g_tile*/core_clk] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set sum [expr {$sum + [sta::time_sta_ui [dict get $times core_clk slow]]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Put a delay buffer between the clock port and some of its loads
+proc delay_loads {loads name} {
+  set block [ord::get_db_block]
+  set source [[lindex $loads 0] getNet]
+  set location [[[lindex $loads 0] getInst] getLocation]
+  set buffer [new_buffer $name BUFx4_ASAP7_75t_L {*}$location]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  return [$buffer findITerm A]
+}
+
+set core_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {$iterm ne $tile_head} {
+    lappend core_loads $iterm
+  }
+}
+
+# The core's tree starts from the node of the tile tree that leaves it least early, so that the
+# two levels share as much of the clock path as they can, and delay buffers make up the rest.
+proc balance_gap {tile_insertion} {
+  estimate_parasitics -placement
+  set core_arrival [mean_clock_arrival core_clk slow]
+  set tile_arrival [tile_pin_arrival]
+  set gap [expr {$core_arrival - $tile_arrival - $tile_insertion}]
+  utl::info FLW 933 [format "Core flops %.1f ps, tile pins %.1f ps, tile insertion %.1f ps: gap %.1f ps." \
+    $core_arrival $tile_arrival $tile_insertion $gap]
+  return $gap
+}
+
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times core_clk slow]]
+}
+
+set gap [balance_gap $tile_insertion]
+set tap ""
+if {$gap < 0} {
+  set port_arrival [pin_arrival $tile_head]
+  foreach net [$block getNets] {
+    if {![regexp {^tile_clock_(trunk_[0-9]+)?_clock$} [$net getName]]} continue
+    set added [expr {[pin_arrival [lindex [$net getITerms] 0]] - $port_arrival}]
+    if {$added <= -$gap && ($tap eq "" || $added > $tap_added)} {
+      set tap $net
+      set tap_added $added
+    }
+  }
+  if {$tap ne ""} {
+    foreach iterm $core_loads {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+    utl::info FLW 934 [format "The core's tree starts from %s, %.1f ps after the port." [$tap getName] $tap_added]
+    set gap [balance_gap $tile_insertion]
+  }
+}
+
+# Delay buffers go only in front of the early side. Once the core's tree hangs on the tile tree,
+# a buffer in front of the tiles would delay both.
+set tapped [expr {$tap ne ""}]
+for {set step 0} {$step < 40} {incr step} {
+  if {$gap < -12} {
+    set core_loads [list [delay_loads $core_loads core_clock_delay_$step]]
+  } elseif {$gap > 12 && !$tapped} {
+    set tile_head [delay_loads [list $tile_head] tile_clock_delay_$step]
+  } else {
+    break
+  }
+  set gap [balance_gap $tile_insertion]
+}
+
+# Scan enable switches only with the 10 ns test clock, where the shift mode times it, and the
+# functional mode holds it low. Repair keeps its hold paths but not its setup at 909 ps.
+set_false_path -setup -from [get_ports scan_en]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(NSC_SCRIPTS)/stage_figures.tcl

@@ -1,0 +1,2 @@
+source $::env(NSC_SCRIPTS)/stage_figures.tcl
+global_connect
