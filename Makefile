@@ -1,7 +1,19 @@
 # DEFAULT
-# Every result is rebuilt from committed files; build/ may start empty.
-.PHONY: all test check-reset-x check-gating check-scan
-all: core-place
+# Every result is rebuilt from committed files; build/ may start empty. The hand-off views of each
+# level (GDS, LEF, Liberty and SPEF for each corner, netlist and SDC) land in build/LEVEL/views.
+.PHONY: all test check-reset-x check-gating check-scan signoff signoff-tile signoff-core
+all: tile-views core-views
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each, the tile first since the
+# core's levels check reads its verdict, and then the project's own checks.
+signoff: signoff-tile signoff-core check-own check-scan check-reset-x check-gating
+
+signoff-tile: tile-views
+	signoff run signoff/nsc_tile.toml
+
+signoff-core: core-views signoff-tile
+	signoff run signoff/nsc_core.toml
 
 # TESTS
 # What CI runs: sign-off of function at both levels (lock, design, bench, mutants) beside the
@@ -18,9 +30,9 @@ check-gating: tile-place core-place
 .PHONY: check-scan-tile check-scan-core
 check-scan: check-scan-tile check-scan-core
 
-check-scan-tile: tile-final
+check-scan-tile: tile-eco
 	mkdir -p build/scan/nsc_tile
-	echo "read_db $(TILE_RESULTS)/6_final.odb; write_verilog build/scan/nsc_tile/nsc_tile.v" | openroad -no_init -exit
+	echo "read_db $(TILE_ECO)/6_final.odb; write_verilog build/scan/nsc_tile/nsc_tile.v" | openroad -no_init -exit
 	python3 scripts/check_scan.py nsc_tile build/scan/nsc_tile build/scan/nsc_tile/nsc_tile.v
 
 check-scan-core: core-final check-scan-tile
@@ -46,6 +58,8 @@ STD_LEFS := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef'
 
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/nsc_tile/config.mk
 TILE_RESULTS := build/nsc_tile/results/asap7/nsc_tile/base
+TILE_BASE := $(TILE_RESULTS)
+TILE_ECO := build/nsc_tile/results/asap7/nsc_tile/eco
 TILE_STAMPS := $(FLOW_BUILD)/nsc_tile
 TILE_RTL = $(shell python3 scripts/design_files.py designs/nsc_tile.json,design.json --top nsc_tile)
 TILE_SDC := $(wildcard constraints/nsc_tile_*.sdc)
@@ -67,7 +81,7 @@ $(1): $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-report tile-report-final
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-views tile-report tile-report-final
 .PHONY: core-synth core-synth-early core-floorplan core-place core-report ci-flow
 
 # Tile
@@ -78,6 +92,7 @@ tile-cts: $(TILE_STAMPS)/cts.done
 tile-grt: $(TILE_STAMPS)/grt.done
 tile-route: $(TILE_STAMPS)/route.done
 tile-final: $(TILE_STAMPS)/final.done
+tile-eco: $(TILE_STAMPS)/eco.done
 tile-views: $(TILE_STAMPS)/views.done
 
 TILE_CTS_HOOKS := flow/nsc_tile/pre_cts.tcl flow/nsc_tile/post_cts.tcl scripts/scan_stitch.tcl scripts/stage_figures.tcl
@@ -89,7 +104,8 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,$(TILE_RESULTS)/3_place.odb $
 $(eval $(call content_stamp,$(TILE_STAMPS)/grt.sha,$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc flow/nsc_tile/post_global_route.tcl,$(TILE_STAMPS)/cts.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/route.sha,$(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc,$(TILE_STAMPS)/grt.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/final.sha,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc,$(TILE_STAMPS)/route.done))
-$(eval $(call content_stamp,$(TILE_STAMPS)/views.sha,$(TILE_RESULTS)/6_final.odb constraints/nsc_tile_func.sdc scripts/write_views.tcl,$(TILE_STAMPS)/final.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/eco.sha,$(TILE_RESULTS)/6_final.odb constraints/nsc_tile_flow.sdc scripts/eco_repair.tcl,$(TILE_STAMPS)/final.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/views.sha,$(TILE_ECO)/6_final.odb constraints/nsc_tile_func.sdc scripts/write_views.tcl,$(TILE_STAMPS)/eco.done))
 
 $(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.sha
 	rm -f $(TILE_RESULTS)/1_*
@@ -127,16 +143,29 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.sha
 	test -s $(TILE_RESULTS)/6_final.odb && test -s $(TILE_RESULTS)/6_final.gds
 	touch $@
 
+# ECO on the routed tile: slew and capacitance repair, incremental routing, then the stock finish
+# and GDS stages in the eco variant, whose database is the tile's final one from here on.
+$(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.sha
+	rm -rf $(TILE_ECO)
+	mkdir -p $(TILE_ECO)
+	$(TILE_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(CURDIR)/$(TILE_BASE)/6_final.odb \
+	  RUN_SCRIPT=$(CURDIR)/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco run
+	$(TILE_ORFS) FLOW_VARIANT=eco do-finish do-gds
+	test -s $(TILE_ECO)/6_final.odb && test -s $(TILE_ECO)/6_final.gds
+	touch $@
+
 # One session for each corner, so that no view takes another corner's clock to output.
 $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.sha
 	mkdir -p $(TILE_VIEWS)
 	rm -f $(TILE_VIEWS)/*
 	for corner in slow typical fast; do \
-	  $(TILE_ORFS) CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) VIEW_SOURCE=6_final \
+	  $(TILE_ORFS) FLOW_VARIANT=eco CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) VIEW_SOURCE=6_final \
 	    RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
 	  test -s $(TILE_VIEWS)/nsc_tile_$$corner.lib || exit 1; \
 	done
-	test -s $(TILE_VIEWS)/nsc_tile.lef
+	test -s $(TILE_VIEWS)/nsc_tile.lef && test -s $(TILE_VIEWS)/nsc_tile.v
+	cp $(TILE_ECO)/6_final.gds $(TILE_VIEWS)/nsc_tile.gds
+	cp constraints/nsc_tile_func.sdc constraints/nsc_tile_shift.sdc $(TILE_VIEWS)/
 	touch $@
 
 tile-report: tile-place
@@ -159,8 +188,8 @@ endef
 tile-picture: tile-place
 	$(call layout_picture,$(TILE_RESULTS)/3_place.odb,$(TILE_STAMPS)/3_place,runs/tile_place_$(RUN).png,400,800)
 
-tile-route-picture: tile-final
-	$(call layout_picture,$(TILE_RESULTS)/6_final.odb,$(TILE_STAMPS)/6_final,runs/tile_route_$(RUN).png,400,800)
+tile-route-picture: tile-eco
+	$(call layout_picture,$(TILE_ECO)/6_final.odb,$(TILE_STAMPS)/6_final,runs/tile_route_$(RUN).png,400,800)
 
 core-picture: core-place
 	$(call layout_picture,$(CORE_RESULTS)/3_place.odb,$(CORE_STAMPS)/3_place,runs/core_place_$(RUN).png,800,450)
@@ -186,7 +215,7 @@ $(eval $(call content_stamp,$(CORE_STAMPS)/place.sha,$(CORE_RESULTS)/2_floorplan
 $(eval $(call content_stamp,$(CORE_STAMPS)/cts.sha,$(CORE_RESULTS)/3_place.odb $(CORE_RESULTS)/3_place.sdc $(CORE_SDC) $(CORE_CONFIG) $(CORE_CTS_HOOKS),$(CORE_STAMPS)/place.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/grt.sha,$(CORE_RESULTS)/4_cts.odb $(CORE_RESULTS)/4_cts.sdc flow/nsc_core/post_global_route.tcl,$(CORE_STAMPS)/cts.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/route.sha,$(CORE_RESULTS)/5_1_grt.odb $(CORE_RESULTS)/5_1_grt.sdc,$(CORE_STAMPS)/grt.done))
-$(eval $(call content_stamp,$(CORE_STAMPS)/final.sha,$(CORE_RESULTS)/5_route.odb $(CORE_RESULTS)/5_route.sdc flow/nsc_core/pre_final_report.tcl $(TILE_RESULTS)/6_final.gds,$(CORE_STAMPS)/route.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/final.sha,$(CORE_RESULTS)/5_route.odb $(CORE_RESULTS)/5_route.sdc flow/nsc_core/pre_final_report.tcl $(TILE_ECO)/6_final.gds,$(CORE_STAMPS)/route.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/views.sha,$(CORE_RESULTS)/6_final.odb constraints/nsc_core_func.sdc scripts/write_views.tcl,$(CORE_STAMPS)/final.done))
 
 $(CORE_STAMPS)/synth.done: $(CORE_STAMPS)/synth.sha
@@ -234,7 +263,9 @@ $(CORE_STAMPS)/views.done: $(CORE_STAMPS)/views.sha
 	    RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
 	  test -s $(CORE_VIEWS)/nsc_core_$$corner.lib || exit 1; \
 	done
-	test -s $(CORE_VIEWS)/nsc_core.lef
+	test -s $(CORE_VIEWS)/nsc_core.lef && test -s $(CORE_VIEWS)/nsc_core.v
+	cp $(CORE_RESULTS)/6_final.gds $(CORE_VIEWS)/nsc_core.gds
+	cp constraints/nsc_core_func.sdc constraints/nsc_core_shift.sdc $(CORE_VIEWS)/
 	touch $@
 
 # The early variant, for CI's early sign-off: the tile stays a black box and no tile view is needed,

@@ -226,6 +226,34 @@ The AHB slave and the access port have no gates. They hold 88 and 86 flops,
 under 1% of the design's flops, so the target of 90% gated flops is not
 affected. We estimate the gated share at about 97%.
 
+Clock trees
+-----------
+
+Each tile builds its own tree behind its root gate, with ``BUFx12`` buffers
+and M5 wire values, and publishes its insertion delay in its timing views
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``).
+
+The core's tree builder would put the tiles, the SRAMs and every clock gate
+on one macro tree and delay the gates by the tiles' insertion, which put the
+core's flops near 1 ns in a trial. The core's flow therefore takes the tile
+and SRAM clock pins off the net before its tree is built and puts them back
+afterwards:
+
+- The SRAM clock pins go on the nearest leaf of the ungated register tree,
+  so the macros are clocked with the flops around them.
+- The tiles get a balanced binary tree of ``BUFx12`` buffers just south of
+  the tile row, at the midpoints of each pair, each four and all eight tile
+  clock pins, fed by a trunk with a repeater every 100 um from the clock
+  port on the west edge.
+- The core's own tree then hangs from the node of the tile tree that leaves
+  the core's flops closest to the tiles' flops, which is the tile pins'
+  arrival plus the tiles' insertion at SS. Delay buffers make up the rest
+  to within 12 ps. The two levels share the clock path up to that node, so
+  OCV acts only on what follows it.
+
+The balance is set at SS. At FF the tiles' insertion shrinks by a different
+ratio than the core's tree, and hold repair covers the difference.
+
 Reset
 -----
 
@@ -311,7 +339,15 @@ leaves 16 x 400 = 6,400 places for core-level ``core_clk`` flops. Chain 16
 holds about 90 flops. The longest chain shifts in 2,000 x 10 ns = 20 us. In
 shift mode ``scan_en`` is 1 and both clock ports run at 10 ns. Each tile
 stitches its own two chains, and the core stitches its flops after
-synthesis. The RTL ties the scan outputs low.
+placement. The RTL ties the scan outputs low.
+
+The core's ``core_clk`` flops are shared by position into sixteen parts of
+equal count, one for each tile half. On each chain the south-spine flops
+come before the tile and the north-spine flops after it. Within every chain
+the flops of one gated clock net are kept together, because neighbours on
+different gated branches differ in insertion and need hold buffers on their
+scan inputs. Each synchronizer's first stage is followed by its own second
+stage, so no chain ends on a first stage.
 
 Floorplan
 ---------

@@ -1,8 +1,9 @@
 # CORE SCAN CHAINS
 # Chains 0 to 15 each pass through one half of a tile: scan_in[k] feeds core_clk flops of the
 # south spine, then tile k/2's scan_in[k%2]; that tile's scan_out[k%2] feeds flops of the north
-# spine, then scan_out[k]. The core_clk flops are shared out by x in sixteen parts of equal count,
-# so a chain takes the flops nearest its tile. Chain 16 holds every fab_clk flop.
+# spine, then one flop at the spine's west end, then scan_out[k]. The other core_clk flops are
+# shared out by x in sixteen parts of equal count, so a chain takes the flops nearest its tile.
+# Chain 16 holds every fab_clk flop.
 #
 # As in the tile, flops on one gated clock net stay together. A synchronizer's first stage is
 # always followed by its own second stage, so that no chain ends on a first stage and no other flop
@@ -181,6 +182,20 @@ set tile_south [lindex [lindex $tiles 0] 2]
 set chain_count [expr {2 * [llength $tiles]}]
 
 set core_units [lsort -integer -index 1 [dict get $units_of_domain core_clk]]
+
+# Every chain ends on a north-spine flop at the west end, near the scan ports. Chains of the
+# eastern tiles otherwise ended 470 um from their port, and that port path missed its functional
+# budget by 59 ps.
+set tails {}
+set rest {}
+foreach unit $core_units {
+  if {[llength $tails] < $chain_count && [lindex $unit 2] >= $tile_south && [llength [lindex $unit 0]] == 1} {
+    lappend tails [lindex $unit 0 0]
+  } else {
+    lappend rest $unit
+  }
+}
+set core_units $rest
 set total [llength $core_units]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
@@ -199,7 +214,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set tile_input [$tile findITerm "scan_in\[$half\]"]
   set tile_output [$tile findITerm "scan_out\[$half\]"]
   set south_flops [group_order $south $band_height]
-  set north_flops [group_order $north $band_height]
+  set north_flops [concat [group_order $north $band_height] [lindex $tails $chain]]
 
   # Port, south flops, tile
   if {[llength $south_flops] > 0} {

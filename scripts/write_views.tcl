@@ -7,9 +7,13 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set corner $::env(CORNERS)
 
-# PARASITICS
+# PARASITICS AND NETLIST
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
+if {$corner eq "slow"} {
+  write_verilog $::env(VIEW_DIR)/$::env(DESIGN_NAME).v
+}
 
 # CONSTRAINTS
 # write_timing_model counts an input's driving cell into every arc, so the view is written from

@@ -29,7 +29,7 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "nsc_tile"
 lef = "build/nsc_tile/views/nsc_tile.lef"
-gds = "build/nsc_tile/results/asap7/nsc_tile/base/6_final.gds"
+gds = "build/nsc_tile/results/asap7/nsc_tile/eco/6_final.gds"
 lib = { slow = "build/nsc_tile/views/nsc_tile_slow.lib", typical = "build/nsc_tile/views/nsc_tile_typical.lib", fast = "build/nsc_tile/views/nsc_tile_fast.lib" }
 
 # Scan chains are stitched in the layout through the tiles, so the RTL's chain 16 output is tied

@@ -1,10 +1,14 @@
 include = "signoff/nsc_tile.limits.toml"
 design = "designs/nsc_tile.json"
 
+# The layout after the ECO on the routed tile; -D variant=base judges the layout before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/nsc_tile/results/asap7/nsc_tile/base/1_2_yosys.v"
-odb = "build/nsc_tile/results/asap7/nsc_tile/base/6_final.odb"
-gds = "build/nsc_tile/results/asap7/nsc_tile/base/6_final.gds"
+odb = "build/nsc_tile/results/asap7/nsc_tile/$variant/6_final.odb"
+gds = "build/nsc_tile/results/asap7/nsc_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -58,3 +62,8 @@ load_ff = 5.0
 [[fault]]
 patch = "tests/faults/credit_gate.patch"
 fails = "bench"
+
+# Power and drop are taken over the fully loaded ticks of the workload, not its table loading.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -21,12 +21,14 @@ export ADDITIONAL_LEFS = $(NSC_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(NSC_MACRO_LIBS)
 NSC_TILE_SLOW =
 NSC_TILE_FAST =
+NSC_TILE_TYPICAL =
 NSC_RTL = $(shell cd $(NSC_ROOT) && python3 scripts/design_files.py design.json --top nsc_core)
 else
 export ADDITIONAL_LEFS = $(NSC_TILE_VIEWS)/nsc_tile.lef $(NSC_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(NSC_MACRO_LIBS) $(NSC_TILE_VIEWS)/nsc_tile_slow.lib
 NSC_TILE_SLOW = $(NSC_TILE_VIEWS)/nsc_tile_slow.lib
 NSC_TILE_FAST = $(NSC_TILE_VIEWS)/nsc_tile_fast.lib
+NSC_TILE_TYPICAL = $(NSC_TILE_VIEWS)/nsc_tile_typical.lib
 NSC_RTL = $(shell cd $(NSC_ROOT) && python3 scripts/design_files.py design.json --top nsc_core --hardened nsc_tile)
 endif
 
@@ -46,6 +48,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(NSC_MACRO_LIBS) $(NSC_TILE_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(NSC_MACRO_LIBS) $(NSC_TILE_FAST)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(NSC_MACRO_LIBS) $(NSC_TILE_TYPICAL)
 # Half the tile's hold margin. At 20 ps, hold repair after the tree put in about 3,800 buffers,
 # most of them on scan inputs, and some on port paths that then missed setup.
 export HOLD_SLACK_MARGIN = 10
@@ -86,5 +89,5 @@ export POST_GLOBAL_ROUTE_TCL = $(NSC_ROOT)/flow/nsc_core/post_global_route.tcl
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
 export PRE_FINAL_REPORT_TCL = $(NSC_ROOT)/flow/nsc_core/pre_final_report.tcl
-export ADDITIONAL_GDS = $(NSC_ROOT)/build/nsc_tile/results/asap7/nsc_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(NSC_ROOT)/build/nsc_tile/results/asap7/nsc_tile/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
