@@ -30,9 +30,9 @@ check-gating: tile-place core-place
 .PHONY: check-scan-tile check-scan-core
 check-scan: check-scan-tile check-scan-core
 
-check-scan-tile: tile-eco
+check-scan-tile: tile-final
 	mkdir -p build/scan/nsc_tile
-	echo "read_db $(TILE_ECO)/6_final.odb; write_verilog build/scan/nsc_tile/nsc_tile.v" | openroad -no_init -exit
+	echo "read_db $(TILE_RESULTS)/6_final.odb; write_verilog build/scan/nsc_tile/nsc_tile.v" | openroad -no_init -exit
 	python3 scripts/check_scan.py nsc_tile build/scan/nsc_tile build/scan/nsc_tile/nsc_tile.v
 
 check-scan-core: core-final check-scan-tile
@@ -58,8 +58,6 @@ STD_LEFS := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef'
 
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/nsc_tile/config.mk
 TILE_RESULTS := build/nsc_tile/results/asap7/nsc_tile/base
-TILE_BASE := $(TILE_RESULTS)
-TILE_ECO := build/nsc_tile/results/asap7/nsc_tile/eco
 TILE_STAMPS := $(FLOW_BUILD)/nsc_tile
 TILE_RTL = $(shell python3 scripts/design_files.py designs/nsc_tile.json,design.json --top nsc_tile)
 TILE_SDC := $(wildcard constraints/nsc_tile_*.sdc)
@@ -81,7 +79,7 @@ $(1): $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-views tile-report tile-report-final
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-report tile-report-final
 .PHONY: core-synth core-synth-early core-floorplan core-place core-report ci-flow
 
 # Tile
@@ -92,7 +90,6 @@ tile-cts: $(TILE_STAMPS)/cts.done
 tile-grt: $(TILE_STAMPS)/grt.done
 tile-route: $(TILE_STAMPS)/route.done
 tile-final: $(TILE_STAMPS)/final.done
-tile-eco: $(TILE_STAMPS)/eco.done
 tile-views: $(TILE_STAMPS)/views.done
 
 TILE_CTS_HOOKS := flow/nsc_tile/pre_cts.tcl flow/nsc_tile/post_cts.tcl scripts/scan_stitch.tcl scripts/stage_figures.tcl
@@ -104,8 +101,7 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,$(TILE_RESULTS)/3_place.odb $
 $(eval $(call content_stamp,$(TILE_STAMPS)/grt.sha,$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc flow/nsc_tile/post_global_route.tcl,$(TILE_STAMPS)/cts.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/route.sha,$(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc,$(TILE_STAMPS)/grt.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/final.sha,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc,$(TILE_STAMPS)/route.done))
-$(eval $(call content_stamp,$(TILE_STAMPS)/eco.sha,$(TILE_RESULTS)/6_final.odb constraints/nsc_tile_flow.sdc scripts/eco_repair.tcl,$(TILE_STAMPS)/final.done))
-$(eval $(call content_stamp,$(TILE_STAMPS)/views.sha,$(TILE_ECO)/6_final.odb constraints/nsc_tile_func.sdc scripts/write_views.tcl,$(TILE_STAMPS)/eco.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/views.sha,$(TILE_RESULTS)/6_final.odb constraints/nsc_tile_func.sdc scripts/write_views.tcl scripts/via_resistance.tcl,$(TILE_STAMPS)/final.done))
 
 $(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.sha
 	rm -f $(TILE_RESULTS)/1_*
@@ -143,28 +139,17 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.sha
 	test -s $(TILE_RESULTS)/6_final.odb && test -s $(TILE_RESULTS)/6_final.gds
 	touch $@
 
-# ECO on the routed tile: slew and capacitance repair, incremental routing, then the stock finish
-# and GDS stages in the eco variant, whose database is the tile's final one from here on.
-$(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.sha
-	rm -rf $(TILE_ECO)
-	mkdir -p $(TILE_ECO)
-	$(TILE_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(CURDIR)/$(TILE_BASE)/6_final.odb \
-	  RUN_SCRIPT=$(CURDIR)/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco run
-	$(TILE_ORFS) FLOW_VARIANT=eco do-finish do-gds
-	test -s $(TILE_ECO)/6_final.odb && test -s $(TILE_ECO)/6_final.gds
-	touch $@
-
 # One session for each corner, so that no view takes another corner's clock to output.
 $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.sha
 	mkdir -p $(TILE_VIEWS)
 	rm -f $(TILE_VIEWS)/*
 	for corner in slow typical fast; do \
-	  $(TILE_ORFS) FLOW_VARIANT=eco CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) VIEW_SOURCE=6_final \
+	  $(TILE_ORFS) CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) VIEW_SOURCE=6_final \
 	    RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
 	  test -s $(TILE_VIEWS)/nsc_tile_$$corner.lib || exit 1; \
 	done
 	test -s $(TILE_VIEWS)/nsc_tile.lef && test -s $(TILE_VIEWS)/nsc_tile.v
-	cp $(TILE_ECO)/6_final.gds $(TILE_VIEWS)/nsc_tile.gds
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/nsc_tile.gds
 	cp constraints/nsc_tile_func.sdc constraints/nsc_tile_shift.sdc $(TILE_VIEWS)/
 	touch $@
 
@@ -188,8 +173,8 @@ endef
 tile-picture: tile-place
 	$(call layout_picture,$(TILE_RESULTS)/3_place.odb,$(TILE_STAMPS)/3_place,runs/tile_place_$(RUN).png,400,800)
 
-tile-route-picture: tile-eco
-	$(call layout_picture,$(TILE_ECO)/6_final.odb,$(TILE_STAMPS)/6_final,runs/tile_route_$(RUN).png,400,800)
+tile-route-picture: tile-final
+	$(call layout_picture,$(TILE_RESULTS)/6_final.odb,$(TILE_STAMPS)/6_final,runs/tile_route_$(RUN).png,400,800)
 
 core-picture: core-place
 	$(call layout_picture,$(CORE_RESULTS)/3_place.odb,$(CORE_STAMPS)/3_place,runs/core_place_$(RUN).png,800,450)
@@ -215,8 +200,8 @@ $(eval $(call content_stamp,$(CORE_STAMPS)/place.sha,$(CORE_RESULTS)/2_floorplan
 $(eval $(call content_stamp,$(CORE_STAMPS)/cts.sha,$(CORE_RESULTS)/3_place.odb $(CORE_RESULTS)/3_place.sdc $(CORE_SDC) $(CORE_CONFIG) $(CORE_CTS_HOOKS),$(CORE_STAMPS)/place.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/grt.sha,$(CORE_RESULTS)/4_cts.odb $(CORE_RESULTS)/4_cts.sdc flow/nsc_core/post_global_route.tcl,$(CORE_STAMPS)/cts.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/route.sha,$(CORE_RESULTS)/5_1_grt.odb $(CORE_RESULTS)/5_1_grt.sdc,$(CORE_STAMPS)/grt.done))
-$(eval $(call content_stamp,$(CORE_STAMPS)/final.sha,$(CORE_RESULTS)/5_route.odb $(CORE_RESULTS)/5_route.sdc flow/nsc_core/pre_final_report.tcl $(TILE_ECO)/6_final.gds,$(CORE_STAMPS)/route.done))
-$(eval $(call content_stamp,$(CORE_STAMPS)/views.sha,$(CORE_RESULTS)/6_final.odb constraints/nsc_core_func.sdc scripts/write_views.tcl,$(CORE_STAMPS)/final.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/final.sha,$(CORE_RESULTS)/5_route.odb $(CORE_RESULTS)/5_route.sdc flow/nsc_core/pre_final_report.tcl $(TILE_RESULTS)/6_final.gds,$(CORE_STAMPS)/route.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/views.sha,$(CORE_RESULTS)/6_final.odb constraints/nsc_core_func.sdc scripts/write_views.tcl scripts/via_resistance.tcl,$(CORE_STAMPS)/final.done))
 
 $(CORE_STAMPS)/synth.done: $(CORE_STAMPS)/synth.sha
 	rm -f $(CORE_RESULTS)/1_*
@@ -283,6 +268,9 @@ core-report: core-place
 # CI: the tile through global placement, then the early sign-off of both levels
 ci-flow:
 	scripts/ci_flow.sh
+
+# The project's own checks of what sign-off does not measure
+include scripts/checks.mk
 
 .PHONY: FORCE
 FORCE:
