@@ -8,9 +8,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set corner $::env(CORNERS)
 
 # PARASITICS AND NETLIST
+source $::env(NSC_SCRIPTS)/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
+read_spef -corner $corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
 if {$corner eq "slow"} {
   write_verilog $::env(VIEW_DIR)/$::env(DESIGN_NAME).v
 }

@@ -6,6 +6,11 @@ synth = "build/nsc_core/results/asap7/nsc_core/base/1_2_yosys.v"
 odb = "build/nsc_core/results/asap7/nsc_core/base/6_final.odb"
 gds = "build/nsc_core/results/asap7/nsc_core/base/6_final.gds"
 
+# Power and drop are taken over the workload's fully loaded ticks, not its table loading.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nsc_core_func.sdc"]
@@ -29,7 +34,7 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "nsc_tile"
 lef = "build/nsc_tile/views/nsc_tile.lef"
-gds = "build/nsc_tile/results/asap7/nsc_tile/eco/6_final.gds"
+gds = "build/nsc_tile/results/asap7/nsc_tile/base/6_final.gds"
 lib = { slow = "build/nsc_tile/views/nsc_tile_slow.lib", typical = "build/nsc_tile/views/nsc_tile_typical.lib", fast = "build/nsc_tile/views/nsc_tile_fast.lib" }
 
 # Scan chains are stitched in the layout through the tiles, so the RTL's chain 16 output is tied

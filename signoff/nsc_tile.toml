@@ -1,9 +1,8 @@
 include = "signoff/nsc_tile.limits.toml"
 design = "designs/nsc_tile.json"
 
-# The layout after the ECO on the routed tile; -D variant=base judges the layout before it.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/nsc_tile/results/asap7/nsc_tile/base/1_2_yosys.v"

@@ -89,5 +89,5 @@ export POST_GLOBAL_ROUTE_TCL = $(NSC_ROOT)/flow/nsc_core/post_global_route.tcl
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
 export PRE_FINAL_REPORT_TCL = $(NSC_ROOT)/flow/nsc_core/pre_final_report.tcl
-export ADDITIONAL_GDS = $(NSC_ROOT)/build/nsc_tile/results/asap7/nsc_tile/eco/6_final.gds
+export ADDITIONAL_GDS = $(NSC_ROOT)/build/nsc_tile/results/asap7/nsc_tile/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
