@@ -169,7 +169,7 @@ define layout_picture
 	test -s $(3)
 endef
 
-.PHONY: tile-picture tile-route-picture core-picture
+.PHONY: tile-picture tile-route-picture core-picture core-route-picture
 tile-picture: tile-place
 	$(call layout_picture,$(TILE_RESULTS)/3_place.odb,$(TILE_STAMPS)/3_place,runs/tile_place_$(RUN).png,400,800)
 
@@ -178,6 +178,9 @@ tile-route-picture: tile-final
 
 core-picture: core-place
 	$(call layout_picture,$(CORE_RESULTS)/3_place.odb,$(CORE_STAMPS)/3_place,runs/core_place_$(RUN).png,800,450)
+
+core-route-picture: core-final
+	$(call layout_picture,$(CORE_RESULTS)/6_final.odb,$(CORE_STAMPS)/6_final,runs/core_route_$(RUN).png,800,450)
 
 # Core
 .PHONY: core-cts core-grt core-route core-final core-views

@@ -160,8 +160,15 @@ both clock ports run at 10 ns, so one load takes at most 2,000 cycles
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, and none of them is
-committed. None has been built yet.
+``make`` builds every view of both levels from a clean checkout into
+``build/nsc_tile/views`` and ``build/nsc_core/views``, and none of them is
+committed. The Liberty and SPEF files are written one corner to a session
+(``slow``, ``typical``, ``fast``), so that no view takes another corner's
+clock to output, and from an SDC without its driving cell, which
+``write_timing_model`` would otherwise count into every arc. The tile's
+views also carry its clock insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``core_clk``, which the core's tree is balanced
+against.
 
 =============  =============  =================================================
 View           Level          Contents
@@ -169,8 +176,8 @@ View           Level          Contents
 GDS            tile, core     final layout
 LEF            tile, core     abstract with pins on their edges, supply on M9
                               at the core
-Liberty        tile, core     port timing in ``func`` and ``shift`` at the
-                              sign-off corners
+Liberty        tile, core     port timing in ``func`` at the slow, typical
+                              and fast corners
 netlist        tile, core     final Verilog netlist with scan stitched
 SPEF           tile, core     parasitics extracted from the final layout
 SDC            tile, core     constraints for ``func`` and ``shift``

@@ -487,5 +487,12 @@ full load, the SLVT share, the gated share, utilization, skew and insertion
 delay across levels, scan shift through every chain, flat timing across the
 hierarchy and a four-state reset simulation.
 
-Nothing has been run yet. Every result in this plan will come from those
-runs and from the flow, and none is given here.
+The results are kept in the runs' records and the README, not here.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``962b602``. Both levels were placed, routed
+and run through the whole sign-off from it, and no run or review since has
+called for a change.
+A later RTL change needs a reason from a report, a review or a failing test.

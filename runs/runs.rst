@@ -15,6 +15,11 @@ core_place_1      c269663  3_place     +60.3    0       -9.6       not run   not
                                                                              run
 tile_grt_1        bcc812a  5_1_grt     +0.2     0       +19.9      0         not    3,668 (65%)   26,887
                                                                              run
+core_cts_1        6badb89  5_1_grt     -59.2    -238.1  +9.1       0         not    54,598 (39%)  18,794
+                                                                             run
+tile_route_2      d3f098c  5_1_grt     +1.2     0       +20.0      0         not    3,576 (64%)   25,602
+                                                                             run
+tile_signoff_1    999b664  6_final     +16.4    0       +18.7      0         0      3,541 (64%)   25,602
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
 Records:
@@ -26,3 +31,11 @@ Records:
   from this row on, slack is with propagated clocks and hold is repaired.
 - ``mutants_1.rst``: the first mutant runs and the bench changes that
   followed.
+- ``core_cts_1.rst``: the core's clock tree across levels and its global
+  route, on the tile's global-route views (a trial).
+- ``tile_route_2.rst``: the tile routed to GDS with its M5 pairs at 10.8 um
+  and its chains ordered by clock group.
+- ``tile_signoff_1.rst``: the tile's whole sign-off runs; from this row on,
+  slack and hold are sign-off's, with extracted parasitics.
+- ``mutants_2.rst``: the complemented loads that catch every stored neuron
+  bit.

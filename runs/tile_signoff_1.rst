@@ -65,3 +65,17 @@ What followed:
   had bare nets too was not checked.
 - The next tile run keeps a 20% margin on slew and load in every repair and
   centres the M5 pairs (offset 4.752 um, at most 4.9 um from an edge).
+
+Run 2, recorded
+---------------
+
+The same layout was run whole again with ``--record`` on commit ``999b664``,
+after the views were rewritten, with the two misses in ``signoff/pending``::
+
+  OPEN  ir           1 of 2 items passed, 562 s
+  SIGNOFF OPEN nsc_tile (not signed off): 25 passed; open: ir, electrical
+
+Over the full-load window the tile draws 6.04 mW (2.51 mW of it in the
+clock network), and the figures of run 1 stand: setup +16.4 ps, hold
++18.7 ps, port register skew 10.0 ps, clock latency 364 ps at SS with 18.8 ps
+of skew. ``runs/signoff.csv`` holds the recorded figures.

@@ -40,13 +40,14 @@ def read_netlist(path):
 
 # TRACE
 # From each scan input, follow SI pins. Between two stages the path may pass hold and repair
-# buffers or inverters, so the next stage is searched breadth-first through those cells only. At
+# buffers or inverters (a dozen hold buffers after a tile), so the next stage is searched
+# breadth-first through those cells only, up to 64 deep. At
 # the core a tile's scan input counts as that tile's whole chain, and the trace goes on from the
 # matching scan output.
 def next_stage(instances, loads, net):
     frontier = [net]
     visited = set(frontier)
-    for _ in range(8):
+    for _ in range(64):
         for wire in frontier:
             for name, cell, pin in loads[wire]:
                 if pin == "SI" or (cell == "nsc_tile" and pin.startswith("scan_in[")):

@@ -1,6 +1,13 @@
 include = ["signoff/nsc_core.limits.toml", "signoff/nsc_core_bumps.toml"]
 design = "design.json"
 
+# The run and window of power and drop. -D load_run=test=idle -D load_start=idle_start_ns
+# -D load_end=idle_end_ns gives the idle run, and the load10 names the 10% run.
+[vars]
+load_run = "test=workload"
+load_start = "workload_start_ns"
+load_end = "workload_end_ns"
+
 [files]
 synth = "build/nsc_core/results/asap7/nsc_core/base/1_2_yosys.v"
 odb = "build/nsc_core/results/asap7/nsc_core/base/6_final.odb"
@@ -8,8 +15,9 @@ gds = "build/nsc_core/results/asap7/nsc_core/base/6_final.gds"
 
 # Power and drop are taken over the workload's fully loaded ticks, not its table loading.
 [power]
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "$load_run"
+from_ns = "$load_start"
+to_ns = "$load_end"
 
 [[mode]]
 name = "func"

@@ -1,8 +1,13 @@
 include = "signoff/nsc_tile.limits.toml"
 design = "designs/nsc_tile.json"
 
+# The run and window of power and drop. -D load_run=test=idle -D load_start=idle_start_ns
+# -D load_end=idle_end_ns gives the idle run, and the load10 names the 10% run.
 [vars]
 variant = "base"
+load_run = "test=workload"
+load_start = "workload_start_ns"
+load_end = "workload_end_ns"
 
 [files]
 synth = "build/nsc_tile/results/asap7/nsc_tile/base/1_2_yosys.v"
@@ -64,5 +69,6 @@ fails = "bench"
 
 # Power and drop are taken over the fully loaded ticks of the workload, not its table loading.
 [power]
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "$load_run"
+from_ns = "$load_start"
+to_ns = "$load_end"
