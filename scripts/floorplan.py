@@ -304,12 +304,17 @@ def core(arguments):
     rows = int((core_box[3] - core_box[1] - 2 * inset) // BUMP_PITCH) + 1
     origin_x = core_box[0] + (core_box[2] - core_box[0] - (columns - 1) * BUMP_PITCH) / 2
     origin_y = core_box[1] + (core_box[3] - core_box[1] - (rows - 1) * BUMP_PITCH) / 2
+    m9_offset = round((origin_x - half - strap_width / 2 - core_box[0]) % strap_pitch, 3)
     with open(os.path.join(arguments.out, "grid.tcl"), "w") as out:
         out.write(f"set bump_strap_pitch {strap_pitch}\n")
         out.write(f"set bump_strap_width {strap_width}\n")
         out.write(f"set bump_strap_spacing {strap_spacing}\n")
-        out.write(f"set bump_m9_offset {(origin_x - half - strap_width / 2 - core_box[0]) % strap_pitch:.3f}\n")
+        out.write(f"set bump_m9_offset {m9_offset:.3f}\n")
         out.write(f"set bump_m8_offset {(origin_y - half - strap_width / 2 - core_box[1]) % strap_pitch:.3f}\n")
+
+    # pdngen centres the first strap of each pair on the offset, and that strap is VSS, so each
+    # bump's source points go on the nearest M9 strap of its own net as the grid is drawn.
+    strap_centres = {"VSS": core_box[0] + m9_offset, "VDD": core_box[0] + m9_offset + strap_width + strap_spacing}
     bumps = []
     sources = {"VDD": [], "VSS": []}
     for column in range(columns):
@@ -318,7 +323,7 @@ def core(arguments):
             x = origin_x + column * BUMP_PITCH
             y = origin_y + row * BUMP_PITCH
             bumps.append((net, x, y))
-            strap_x = x - half if net == "VDD" else x + half
+            strap_x = strap_centres[net] + round((x - strap_centres[net]) / strap_pitch) * strap_pitch
             for step in (-1, 0, 1):
                 point_y = min(max(y + step * PAD_WIDTH / 3, core_box[1]), core_box[3])
                 sources[net].append(["M9", round(strap_x, 3), round(point_y, 3)])

@@ -53,6 +53,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the seventeen scan chains are stitched in the layout, after placement"
 
+# Pins that the interface leaves unused (Gayal-NSC interface, "Spike packets" and "AHB-Lite slave")
+[[allow]]
+what = "constant_output"
+names = ["spike_out_data[14]", "spike_out_data[15]"]
+reason = "bits 15:14 of the spike-out packet are specified as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["spike_in_data[14]", "spike_in_data[15]", "ahb_htrans[0]"]
+reason = "bits 15:14 of the spike-in packet are ignored; a transfer starts on ahb_htrans[1], and SEQ and NONSEQ are handled alike"
+
+# AHB crossing: a four-phase handshake with request and acknowledge through two-flop synchronizers,
+# and address, write data and read data held until the other side has taken them
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_slave.request", "access_port.acknowledge", "access_port.core_reset"]
+reason = "the request, the acknowledge and the core's reset flag each enter an nsc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_slave.request_address", "ahb_slave.request_wdata", "ahb_slave.request_write"]
+reason = "held by the slave from request to acknowledge, and loaded in the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_port.acknowledge_rdata"]
+reason = "held by the access port while acknowledge is high, and loaded by the slave on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its reset synchronizer"
+
 # Faults of the second review's cases, each planted in a copy and caught by the bench
 [[fault]]
 patch = "tests/faults/credit_gate.patch"
