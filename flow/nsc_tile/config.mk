@@ -38,6 +38,12 @@ export SKIP_REPORT_METRICS = 1
 export POST_FLOORPLAN_TCL = $(NSC_ROOT)/scripts/scan_replace.tcl
 export PDN_TCL = $(NSC_ROOT)/flow/nsc_tile/pdn.tcl
 
+# DESIGN RULES
+# The flow's parasitics give the vias no resistance, and sign-off's found 20 to 28 pins up to 26 ps
+# over the 320 ps slew limit, so every repair keeps 20% of margin on slew and load.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(NSC_FLOORPLAN)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(NSC_ROOT)/flow/global_connect.tcl
