@@ -7,7 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TILE GRID
 # The straps on M6 are the tile's supply pins, and the core's M7 mesh lands on them. The M5 pairs
 # stand 10.8 um apart, because at 5.4 um the via stacks from M2 left the detailed router with
-# spacing faults on M3 that it never cleared.
+# spacing faults on M3 that it never cleared. They are centred in the core, so that no cell lies
+# more than 5.4 um from a pair.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
