@@ -95,3 +95,46 @@ The misses, each now a row in ``signoff/pending``:
 
 Not done yet: a core built with a slew margin, a grid over the scheduler
 macros that holds the drop, and an ECO stage for the last misses.
+
+Run 2, recorded
+---------------
+
+With the crossings and unused pins listed, the bump sources on the straps
+and every remaining miss in ``signoff/pending``, the whole run was repeated
+with ``--record`` on commit ``003c27d``::
+
+  SIGNOFF OPEN nsc_core (not signed off): 23 passed; open: equiv, rtl, ir, slack, clocks, electrical, levels
+
+Coverage of the core's RTL is 99.3% of lines and 98.8% of branches, and the
+draws caught 30 of 30 and 18 of 20 mutants.
+
+Own checks on this layout
+-------------------------
+
+=====================  ======================================================
+Check                  Result
+=====================  ======================================================
+``check-power-ratio``  PASS: idle 4.82 mW = 8.8% (limit 15%), load10
+                       13.52 mW = 24.7% (limit 30%), full load 54.82 mW,
+                       standard cells of the core and all eight tiles at TT,
+                       from a gate-level run of the bench's windows
+``check-flat-timing``  FAIL: setup -60.7 ps at SS (func), hold -33.3 ps at FF
+                       (func, ``spike_out/tail[0]`` from its port), shift
+                       +6,106 ps setup and -3.3 ps hold at FF
+``check-clock-levels`` PASS: registers of both levels arrive over 765 ps at
+                       SS and 577 ps at FF (fab_clk's registers included);
+                       tile utilization 63.1%
+``check-slvt``         PASS: 24.0% of the whole core
+``check-macro-enable`` PASS: 12 runs, no enable outside a read or write, no
+                       enable pin constant
+=====================  ======================================================
+
+The flat run counts port budgets from the mean arrival over both levels'
+registers, unlike either level's own sign-off, which is why its hold misses
+on ``spike_out`` port inputs do not appear at the core. The clock-levels
+check also shows that after routing the tile pins of tiles 0 to 3 arrive at
+about 460 ps and those of tiles 4 to 7 at about 350 ps at SS, so the two
+halves of the tile tree drifted 110 ps apart between the tree step and the
+final layout. Their registers arrive at 810 and 700 ps against the core's
+mean of 738 ps. This is the first thing to mend in the next core run, with
+the port register skew.

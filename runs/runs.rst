@@ -20,6 +20,9 @@ core_cts_1        6badb89  5_1_grt     -59.2    -238.1  +9.1       0         not
 tile_route_2      d3f098c  5_1_grt     +1.2     0       +20.0      0         not    3,576 (64%)   25,602
                                                                              run
 tile_signoff_1    999b664  6_final     +16.4    0       +18.7      0         0      3,541 (64%)   25,602
+core_signoff_1    003c27d  6_final     -57.3    -94.4   -9.1       0         0      2,604 (39%)   18,977
+tile_route_3      d0a998c  6_final     +16.7    0       +18.5      0         not    --            --
+                                                                             run
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
 Records:
@@ -39,3 +42,11 @@ Records:
   slack and hold are sign-off's, with extracted parasitics.
 - ``mutants_2.rst``: the complemented loads that catch every stored neuron
   bit.
+- ``core_signoff_1.rst``: the core routed on the tile of ``tile_route_2``,
+  its two whole sign-off runs and the own checks on it.
+- ``tile_route_3.rst``: the tile with centred M5 pairs and a slew margin,
+  judged with ``--only`` on slack, slew, power, drop and routing.
+
+The core's area is its standard cells alone; its utilization of 39% counts
+the tiles and SRAMs too. Its TNS adds sign-off's totals over the failing
+register and output endpoints of the functional mode at SS.
