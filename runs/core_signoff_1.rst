@@ -138,3 +138,24 @@ halves of the tile tree drifted 110 ps apart between the tree step and the
 final layout. Their registers arrive at 810 and 700 ps against the core's
 mean of 738 ps. This is the first thing to mend in the next core run, with
 the port register skew.
+
+Power and drop by run
+---------------------
+
+``signoff run signoff/nsc_core.toml --only power,ir`` with the run and
+window of each case (``-D load_run``, ``load_start``, ``load_end``), on the
+layout of run 2:
+
+===========  ==================  ==========  ===========  ===========
+Run          Window (ns)         Power       Drop on VSS  Drop on VDD
+===========  ==================  ==========  ===========  ===========
+workload     81,589 to 84,969    99.34 mW    5.95%        5.01%
+load10       26,657 to 29,944    98.01 mW    5.93%        4.98%
+idle         12,567 to 15,297    97.58 mW    5.93%        4.97%
+===========  ==================  ==========  ===========  ===========
+
+At the core, each tile counts with the 6.04 mW of its own full-load run and
+each SRAM with its Liberty and the specification's figure, whatever the
+window, so these three differ only by the core's own cells. The shares of
+the power targets come from ``check-power-ratio`` above, which prices every
+standard cell of both levels in each window.

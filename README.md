@@ -77,6 +77,10 @@ and all eight tiles and prices the standard cells alone at TT:
 | `load10` | 13.52 mW | 24.7% |
 | `idle` | 4.82 mW | 8.8% |
 
+Sign-off's own runs of the core over the idle and 10% windows read 97.6 and
+98.0 mW with the same drop, because each tile counts there with its own
+full-load figure and each SRAM with a fixed one (`runs/core_signoff_1.rst`).
+
 ## Closed and open
 
 Closed:
