@@ -128,6 +128,9 @@ Open, each with a row in `signoff/pending`:
   brought the tile's drop to 0.617% and its slew misses to 18 pins at SS, and
   closed neither. `make` now builds that tile; the core has not been rebuilt
   on it, so the core's figures above rest on the tile of `tile_route_2`.
+- No metal-level ECO stage exists yet, and `make signoff` has not been run
+  end to end from a clean checkout; its stages ran one at a time in this
+  build.
 - The bench's runs take about 48 s in sign-off, above its 40 s guide, because
   every AHB access crosses a four-phase handshake, and the complemented loads
   added 13% of simulated time.
