@@ -21,7 +21,7 @@ tile_route_2      d3f098c  5_1_grt     +1.2     0       +20.0      0         not
                                                                              run
 tile_signoff_1    999b664  6_final     +16.4    0       +18.7      0         0      3,541 (64%)   25,602
 core_signoff_1    003c27d  6_final     -57.3    -94.4   -9.1       0         0      2,604 (39%)   18,977
-tile_route_3      d0a998c  6_final     +16.7    0       +18.5      0         not    --            --
+tile_route_3      047d3ee  6_final     +16.7    0       +18.5      0         not    --            --
                                                                              run
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
