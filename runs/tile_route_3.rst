@@ -4,7 +4,7 @@ Tile with centred M5 pairs and a slew margin, run 3
 Run ``tile_signoff_1`` left the tile open on its VDD drop (0.698% against
 0.6%, at the east edge) and on slew (20 pins at SS and 28 at FF). This run
 rebuilt the tile from synthesis in a separate build folder (8 threads, flow
-of commit ``d0a998c``, now on main as two commits after ``003c27d``) with
+of commit ``047d3ee``, whose grid comment ``9660f39`` follows) with
 two changes:
 
 - The M5 pairs are centred in the core (offset 4.752 um), so that no cell
