@@ -292,29 +292,39 @@ def core(arguments):
         out.write(pin_constraint("top", spike_out, (die_width / 4, 3 * die_width / 4)))
         out.write(pin_constraint("left", west, (CORE_MARGIN, row_y)))
 
-    # Bumps: VDD and VSS alternate in a checkerboard at 50 um over the whole core. An M9 pair runs
-    # under each column of bumps and an M8 pair under each row, with one more pair halfway, so that
-    # every bump lands on a strap of its own net.
-    strap_width = 1.6
-    strap_spacing = 2.4
+    # Bumps: VDD and VSS alternate in a checkerboard at 50 um over the whole core. M9 is thin
+    # (0.4 ohm a square) and takes at most 2 um a strap, so M8 and M9 carry pairs of the widest
+    # straps at the least spacing that the deck allows for them, eight pairs to a bump pitch. The
+    # pairs are centred on each column and row of bumps, so that every pad covers two straps of
+    # its own net. At a pitch of 25 um with 1.6 um straps, the drop was 5.95%.
+    strap_width = 2.0
+    strap_spacing = 1.125
+    strap_pitch = BUMP_PITCH / 8
     half = (strap_width + strap_spacing) / 2
-    strap_pitch = BUMP_PITCH / 2
-    inset = half + strap_width / 2
+    inset = PAD_WIDTH / 2
     columns = int((core_box[2] - core_box[0] - 2 * inset) // BUMP_PITCH) + 1
     rows = int((core_box[3] - core_box[1] - 2 * inset) // BUMP_PITCH) + 1
     origin_x = core_box[0] + (core_box[2] - core_box[0] - (columns - 1) * BUMP_PITCH) / 2
     origin_y = core_box[1] + (core_box[3] - core_box[1] - (rows - 1) * BUMP_PITCH) / 2
-    m9_offset = round((origin_x - half - strap_width / 2 - core_box[0]) % strap_pitch, 3)
+    m9_offset = round((origin_x - half - core_box[0]) % strap_pitch, 4)
+    m8_offset = round((origin_y - half - core_box[1]) % strap_pitch, 4)
+
+    # pdngen starts at the offset, so a first strap that would cross the core's edge moves in by
+    # one pitch.
+    if m9_offset < strap_width / 2:
+        m9_offset += strap_pitch
+    if m8_offset < strap_width / 2:
+        m8_offset += strap_pitch
     with open(os.path.join(arguments.out, "grid.tcl"), "w") as out:
         out.write(f"set bump_strap_pitch {strap_pitch}\n")
         out.write(f"set bump_strap_width {strap_width}\n")
         out.write(f"set bump_strap_spacing {strap_spacing}\n")
-        out.write(f"set bump_m9_offset {m9_offset:.3f}\n")
-        out.write(f"set bump_m8_offset {(origin_y - half - strap_width / 2 - core_box[1]) % strap_pitch:.3f}\n")
+        out.write(f"set bump_m9_offset {m9_offset:.4f}\n")
+        out.write(f"set bump_m8_offset {m8_offset:.4f}\n")
 
-    # pdngen centres the first strap of each pair on the offset, and that strap is VSS, so each
-    # bump's source points go on the nearest M9 strap of its own net as the grid is drawn.
-    strap_centres = {"VSS": core_box[0] + m9_offset, "VDD": core_box[0] + m9_offset + strap_width + strap_spacing}
+    # pdngen centres the first strap of each pair on the offset, and that strap is VSS. A bump's
+    # source points lie on each M9 strap of its own net that its pad covers whole.
+    first_strap = {"VSS": core_box[0] + m9_offset, "VDD": core_box[0] + m9_offset + strap_width + strap_spacing}
     bumps = []
     sources = {"VDD": [], "VSS": []}
     for column in range(columns):
@@ -323,10 +333,14 @@ def core(arguments):
             x = origin_x + column * BUMP_PITCH
             y = origin_y + row * BUMP_PITCH
             bumps.append((net, x, y))
-            strap_x = strap_centres[net] + round((x - strap_centres[net]) / strap_pitch) * strap_pitch
-            for step in (-1, 0, 1):
-                point_y = min(max(y + step * PAD_WIDTH / 3, core_box[1]), core_box[3])
-                sources[net].append(["M9", round(strap_x, 3), round(point_y, 3)])
+            nearest = round((x - first_strap[net]) / strap_pitch)
+            for index in range(nearest - 2, nearest + 3):
+                strap_x = first_strap[net] + index * strap_pitch
+                if abs(strap_x - x) > (PAD_WIDTH - strap_width) / 2 or strap_x > core_box[2] - strap_width / 2:
+                    continue
+                for step in (-1, 0, 1):
+                    point_y = min(max(y + step * PAD_WIDTH / 3, core_box[1]), core_box[3])
+                    sources[net].append(["M9", round(strap_x, 4), round(point_y, 3)])
     with open(os.path.join(arguments.out, "bumps.csv"), "w") as out:
         out.write("net,x_um,y_um,pad_um\n")
         for net, x, y in bumps:
