@@ -153,6 +153,36 @@ proc scan_input_net {port_name} {
   return [$buffer findITerm Y]
 }
 
+# Take out the buffers that placement put between a tile's scan output and its port, which
+# would otherwise carry the chain's tail back to the tile; returns the port's net, now undriven
+proc port_buffers_removed {tile_net port_name} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port_name] getNet]
+  set net $port_net
+  set chain {}
+  while {$net ne $tile_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      utl::error FLW 927 "$port_name is not driven from [$tile_net getName] through buffers alone."
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  foreach buffer $chain {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne $port_net} {
+      odb::dbNet_destroy $output
+    }
+  }
+  return $port_net
+}
+
 # Net that drives a tied scan output, through the flow's port buffer; its tie cells are removed
 proc tied_output_net {port_name} {
   set block [ord::get_db_block]
@@ -183,15 +213,55 @@ set chain_count [expr {2 * [llength $tiles]}]
 
 set core_units [lsort -integer -index 1 [dict get $units_of_domain core_clk]]
 
-# Every chain ends on a north-spine flop at the west end, near the scan ports. Chains of the
-# eastern tiles otherwise ended 470 um from their port, and that port path missed its functional
-# budget by 59 ps.
+# Every chain ends on the core_clk flop nearest its scan output, counting the spread of that flop's
+# own output net, since a tail that also fed the far end of the spine missed the functional budget
+# by 57 ps. A buffer beside the tail then drives the port alone.
+proc net_spread {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set candidates {}
+foreach unit $core_units {
+  if {[llength [lindex $unit 0]] == 1} {
+    set flop [lindex $unit 0 0]
+    lappend candidates [list $flop {*}[lrange $unit 1 2] [net_spread [[$flop findITerm QN] getNet]]]
+  }
+}
 set tails {}
+set taken [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate flop x y spread
+    if {[dict exists $taken [$flop getName]]} continue
+    set cost [expr {abs($x - $port_x) + abs($y - $port_y) + $spread}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $flop
+      set best_cost $cost
+    }
+  }
+  dict set taken [$best getName] 1
+  lappend tails $best
+}
 set rest {}
 foreach unit $core_units {
-  if {[llength $tails] < $chain_count && [lindex $unit 2] >= $tile_south && [llength [lindex $unit 0]] == 1} {
-    lappend tails [lindex $unit 0 0]
-  } else {
+  if {![dict exists $taken [[lindex $unit 0 0] getName]]} {
     lappend rest $unit
   }
 }
@@ -226,11 +296,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Tile, north flops, port
   if {[llength $north_flops] > 0} {
     set output_net [$tile_output getNet]
+    set port_net [port_buffers_removed $output_net "scan_out\[$chain\]"]
     $tile_output disconnect
     set tile_net [odb::dbNet_create $block tile_scan_out_$chain]
     $tile_output connect $tile_net
-    move_loads $output_net [stitch $north_flops $tile_net]
-    odb::dbNet_destroy $output_net
+    if {$output_net ne $port_net} {
+      odb::dbNet_destroy $output_net
+    }
+    set tail_net [stitch $north_flops $tile_net]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_out_buffer_$chain]
+    $buffer setLocation {*}[[lindex $north_flops end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tail_net
+    [$buffer findITerm Y] connect $port_net
   }
 
   utl::info FLW 923 "Scan chain $chain: [llength $south_flops] core flops, tile [$tile getName] half $half, [llength $north_flops] core flops."

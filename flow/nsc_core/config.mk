@@ -54,6 +54,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(NSC_MACRO_LIBS) $(NSC_TILE_TYP
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
+# DESIGN RULES
+# As in the tile, sign-off found 91 pins over the 320 ps slew limit after a flow that repaired
+# without margin, so every repair keeps 20% of margin on slew and load.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # FLOORPLAN
 # Rows stop 4.4 um short of every macro, so that no row, tap or cell is left in the channels
 # between tiles.

@@ -1,3 +1,29 @@
+# CLOCK BUFFERS
+proc new_buffer {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Hang a clock pin on a leaf net. A pin more than 20 um from the leaf's driver gets a buffer of
+# its own beside it, since a leaf wire 30 to 40 um long gave an SRAM clock pin over 60 ps of slew.
+proc hang_on_leaf {iterm net distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$distance <= 20 * $dbu} {
+    $iterm connect $net
+    return
+  }
+  set inst [$iterm getInst]
+  regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[[$iterm getMTerm] getName]" _ label
+  set buffer [new_buffer clock_leaf_$label BUFx4_ASAP7_75t_L {*}[$inst getLocation]]
+  set own [odb::dbNet_create [ord::get_db_block] clock_leaf_${label}_clock]
+  $own setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $own
+  $iterm connect $own
+}
+
 # SRAM CLOCK PINS
 # Each pin goes on the output of the nearest leaf buffer of the ungated core_clk tree.
 proc ungated_leaf {inst} {
@@ -51,7 +77,7 @@ foreach iterm $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  hang_on_leaf $iterm $best $best_distance
   utl::info FLW 932 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]] um from the pin."
 }
 
@@ -63,12 +89,6 @@ foreach iterm $::sram_clock_pins {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-proc new_buffer {name master x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
 
 # Drive a list of {iterm x} sinks from a new buffer at their midpoint; returns {input x}
 proc tile_clock_node {sinks name y} {
@@ -220,6 +240,124 @@ for {set step 0} {$step < 40} {incr step} {
   set gap [balance_gap $tile_insertion]
 }
 
+# REGISTERS ON BRANCH NETS
+# The tree builder hung a few outlying registers straight on a branch net, up to 150 um from its
+# driver, which left their clock pins at 169 ps of slew. Each such register moves to the nearest
+# leaf net behind the same clock gate.
+proc is_register {inst} {
+  return [regexp {^(SDFH|DFFH|DFFL|ASYNC_DFFH)} [[$inst getMaster] getName]]
+}
+
+# The clock gate, or the port, at the head of the branch that a clock net belongs to
+proc clock_domain {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "port" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaf_nets [dict create]
+set branch_registers {}
+foreach net [$block getNets] {
+  set buffers 0
+  set registers {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    } elseif {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+      incr buffers
+    }
+  }
+  if {[llength $registers] == 0 || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  if {$buffers == 0} {
+    dict lappend leaf_nets [clock_domain $net] [list $net {*}[$driver getLocation]]
+  } else {
+    lappend branch_registers {*}$registers
+  }
+}
+foreach iterm $branch_registers {
+  set domain [clock_domain [$iterm getNet]]
+  if {![dict exists $leaf_nets $domain]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach leaf [dict get $leaf_nets $domain] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  hang_on_leaf $iterm $best $best_distance
+  utl::info FLW 935 "[[$iterm getInst] getName] moves from a branch net to [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away."
+}
+
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival, and every register on a port path must see the
+# clock within 5% of the period of it. A late register moves up one buffer in its own branch,
+# and an early one gets a delay buffer in front, until it lies within 15 ps at the slow corner.
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+set port_inputs [get_ports {spike_in_valid spike_in_data[*] tick_in spike_out_ready scan_in[*]}]
+set port_outputs [get_ports {spike_in_ready spike_out_valid spike_out_data[*] scan_out[*]}]
+set port_registers [dict create]
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $port_outputs -startpoints_only -only_cells -flat]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && [is_register $inst]} {
+    dict set port_registers [$inst getName] [list [$inst findITerm CLK] [get_pins -of_objects $cell -filter "is_clock==1"]]
+  }
+}
+utl::info FLW 937 "[dict size $port_registers] registers on port paths."
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk slow]
+  set moved 0
+  set delayed 0
+  set spread 0
+  dict for {name pins} $port_registers {
+    lassign $pins iterm pin
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times core_clk slow]} continue
+    set off [expr {[sta::time_sta_ui [dict get $times core_clk slow]] - $mean}]
+    set spread [expr {max($spread, abs($off))}]
+    set driver [clock_driver $iterm]
+    if {$off > 15 && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set upper [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $upper
+      incr moved
+    } elseif {$off < -15} {
+      regsub -all {[^A-Za-z0-9_]} $name _ label
+      delay_loads [list $iterm] port_clock_delay_${round}_$label
+      incr delayed
+    }
+  }
+  utl::info FLW 936 [format "Port registers round %d: %.1f ps from the mean at most; %d moved up, %d delayed." \
+    $round $spread $moved $delayed]
+  if {$moved == 0 && $delayed == 0} break
+}
+
 # Scan enable switches only with the 10 ns test clock, where the shift mode times it, and the
 # functional mode holds it low. Repair keeps its hold paths but not its setup at 909 ps.
 set_false_path -setup -from [get_ports scan_en]
@@ -228,6 +366,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The chains stitched before the tree have long unbuffered scan input nets, so design repair
+# comes before timing repair.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
