@@ -70,6 +70,7 @@ CORE_RTL = $(shell python3 scripts/design_files.py design.json --top nsc_core --
 CORE_SDC := $(wildcard constraints/nsc_core_*.sdc)
 CORE_CONFIG := flow/nsc_core/config.mk flow/global_connect.tcl scripts/design_files.py
 TILE_VIEWS := build/nsc_tile/views
+ECO_SCRIPTS := scripts/eco_extract.tcl scripts/eco.tcl scripts/via_resistance.tcl
 
 # A stamp is rewritten only when the hash of its inputs differs from the last one.
 define content_stamp
@@ -79,7 +80,7 @@ $(1): $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-report tile-report-final
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-views tile-report tile-report-final
 .PHONY: core-synth core-synth-early core-floorplan core-place core-report ci-flow
 
 # Tile
@@ -89,6 +90,7 @@ tile-place: $(TILE_STAMPS)/place.done
 tile-cts: $(TILE_STAMPS)/cts.done
 tile-grt: $(TILE_STAMPS)/grt.done
 tile-route: $(TILE_STAMPS)/route.done
+tile-eco: $(TILE_STAMPS)/eco.done
 tile-final: $(TILE_STAMPS)/final.done
 tile-views: $(TILE_STAMPS)/views.done
 
@@ -100,7 +102,8 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/place.sha,$(TILE_RESULTS)/2_floorplan
 $(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC) $(TILE_CONFIG) $(TILE_CTS_HOOKS),$(TILE_STAMPS)/place.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/grt.sha,$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc flow/nsc_tile/post_global_route.tcl,$(TILE_STAMPS)/cts.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/route.sha,$(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc,$(TILE_STAMPS)/grt.done))
-$(eval $(call content_stamp,$(TILE_STAMPS)/final.sha,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc,$(TILE_STAMPS)/route.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/eco.sha,$(TILE_RESULTS)/5_3_fillcell.odb $(TILE_RESULTS)/5_route.sdc $(TILE_SDC) $(ECO_SCRIPTS),$(TILE_STAMPS)/route.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/final.sha,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc,$(TILE_STAMPS)/eco.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/views.sha,$(TILE_RESULTS)/6_final.odb constraints/nsc_tile_func.sdc scripts/write_views.tcl scripts/via_resistance.tcl,$(TILE_STAMPS)/final.done))
 
 $(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.sha
@@ -131,6 +134,13 @@ $(TILE_STAMPS)/grt.done: $(TILE_STAMPS)/grt.sha
 
 $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sha
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# ECO on the routed layout: design and timing repair with the extracted parasitics, then routing
+# of the changed nets alone. The result replaces 5_route.odb.
+$(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.sha
+	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	touch $@
 
 $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.sha
@@ -183,13 +193,14 @@ core-route-picture: core-final
 	$(call layout_picture,$(CORE_RESULTS)/6_final.odb,$(CORE_STAMPS)/6_final,runs/core_route_$(RUN).png,800,450)
 
 # Core
-.PHONY: core-cts core-grt core-route core-final core-views
+.PHONY: core-cts core-grt core-route core-eco core-final core-views
 core-synth: $(CORE_STAMPS)/synth.done
 core-floorplan: $(CORE_STAMPS)/floorplan.done
 core-place: $(CORE_STAMPS)/place.done
 core-cts: $(CORE_STAMPS)/cts.done
 core-grt: $(CORE_STAMPS)/grt.done
 core-route: $(CORE_STAMPS)/route.done
+core-eco: $(CORE_STAMPS)/eco.done
 core-final: $(CORE_STAMPS)/final.done
 core-views: $(CORE_STAMPS)/views.done
 
@@ -203,7 +214,8 @@ $(eval $(call content_stamp,$(CORE_STAMPS)/place.sha,$(CORE_RESULTS)/2_floorplan
 $(eval $(call content_stamp,$(CORE_STAMPS)/cts.sha,$(CORE_RESULTS)/3_place.odb $(CORE_RESULTS)/3_place.sdc $(CORE_SDC) $(CORE_CONFIG) $(CORE_CTS_HOOKS),$(CORE_STAMPS)/place.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/grt.sha,$(CORE_RESULTS)/4_cts.odb $(CORE_RESULTS)/4_cts.sdc flow/nsc_core/post_global_route.tcl,$(CORE_STAMPS)/cts.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/route.sha,$(CORE_RESULTS)/5_1_grt.odb $(CORE_RESULTS)/5_1_grt.sdc,$(CORE_STAMPS)/grt.done))
-$(eval $(call content_stamp,$(CORE_STAMPS)/final.sha,$(CORE_RESULTS)/5_route.odb $(CORE_RESULTS)/5_route.sdc flow/nsc_core/pre_final_report.tcl $(TILE_RESULTS)/6_final.gds,$(CORE_STAMPS)/route.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/eco.sha,$(CORE_RESULTS)/5_3_fillcell.odb $(CORE_RESULTS)/5_route.sdc $(CORE_SDC) $(ECO_SCRIPTS),$(CORE_STAMPS)/route.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/final.sha,$(CORE_RESULTS)/5_route.odb $(CORE_RESULTS)/5_route.sdc flow/nsc_core/pre_final_report.tcl $(TILE_RESULTS)/6_final.gds,$(CORE_STAMPS)/eco.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/views.sha,$(CORE_RESULTS)/6_final.odb constraints/nsc_core_func.sdc scripts/write_views.tcl scripts/via_resistance.tcl,$(CORE_STAMPS)/final.done))
 
 $(CORE_STAMPS)/synth.done: $(CORE_STAMPS)/synth.sha
@@ -235,6 +247,11 @@ $(CORE_STAMPS)/grt.done: $(CORE_STAMPS)/grt.sha
 
 $(CORE_STAMPS)/route.done: $(CORE_STAMPS)/route.sha
 	$(CORE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(CORE_STAMPS)/eco.done: $(CORE_STAMPS)/eco.sha
+	$(CORE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(CORE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	touch $@
 
 $(CORE_STAMPS)/final.done: $(CORE_STAMPS)/final.sha

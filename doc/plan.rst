@@ -493,6 +493,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``962b602``. Both levels were placed, routed
-and run through the whole sign-off from it, and no run or review since has
-called for a change.
+and run through the whole sign-off from it.
 A later RTL change needs a reason from a report, a review or a failing test.
+
+One change has been made since, with no change of function. The sign-off's
+comparison of the core's netlist with its RTL left 82 registers of the fire
+arbiter without a partner (run ``core_signoff_1``), because synthesis names
+the bits of an unpacked array (``count [8]``) in the other index order, and
+the bits of one tile then met the name of another. The arbiter's pointers and
+counts now live in the generate block of each tile. With that change the same
+check passes on the synthesized netlist, and the bench passes.

@@ -26,15 +26,15 @@ module nsc_fire_arbiter (
   // FIRE BUFFERS
   // Three entries for each tile hold every fired neuron that the tile's
   // three credits allow, so a buffer never overflows.
-  logic [1:0]  write_pointer [8];
-  logic [1:0]  read_pointer [8];
-  logic [1:0]  count [8];
   logic [10:0] head [8];
   logic [7:0]  request;
   logic [7:0]  grant;
 
   for (genvar t = 0; t < 8; t++) begin : g_buffer
     logic [10:0] entry [3];
+    logic [1:0]  write_pointer;
+    logic [1:0]  read_pointer;
+    logic [1:0]  count;
 
     for (genvar e = 0; e < 3; e++) begin : g_entry
       logic        entry_clk;
@@ -42,7 +42,7 @@ module nsc_fire_arbiter (
 
       nsc_clock_gate entry_gate (
         .clk         (clk),
-        .enable      (rst | fire_valid[t] & write_pointer[t] == 2'(e)),
+        .enable      (rst | fire_valid[t] & write_pointer == 2'(e)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -59,29 +59,29 @@ module nsc_fire_arbiter (
     end
 
     always_comb begin
-      case (read_pointer[t])
+      case (read_pointer)
         2'd1:    head[t] = entry[1];
         2'd2:    head[t] = entry[2];
         default: head[t] = entry[0];
       endcase
     end
 
-    assign request[t] = count[t] != 2'd0;
+    assign request[t] = count != 2'd0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        write_pointer[t] <= '0;
-        read_pointer[t]  <= '0;
-        count[t]         <= '0;
-        fire_ready[t]    <= 1'b0;
+        write_pointer <= '0;
+        read_pointer  <= '0;
+        count         <= '0;
+        fire_ready[t] <= 1'b0;
       end else begin
         if (fire_valid[t]) begin
-          write_pointer[t] <= write_pointer[t] == 2'd2 ? 2'd0 : write_pointer[t] + 2'd1;
+          write_pointer <= write_pointer == 2'd2 ? 2'd0 : write_pointer + 2'd1;
         end
         if (grant[t]) begin
-          read_pointer[t] <= read_pointer[t] == 2'd2 ? 2'd0 : read_pointer[t] + 2'd1;
+          read_pointer <= read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
         end
-        count[t]      <= count[t] + 2'(fire_valid[t]) - 2'(grant[t]);
+        count         <= count + 2'(fire_valid[t]) - 2'(grant[t]);
         fire_ready[t] <= grant[t];
       end
     end

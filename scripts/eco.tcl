@@ -1,0 +1,145 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(NSC_FLOW_SDC)
+# Scan enable switches only with the 10 ns test clock, as in the tree's repair.
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# One extraction serves both corners, since the kit has one set of rules.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+# FLAVOUR SWAPS
+# Every cell of the kit comes in three threshold flavours with one layout and the same pins, so
+# a swap leaves every wire in place. An attempt that added buffers and routed their nets again
+# never converged, because the router, started afresh on a finished layout, reports hundreds of
+# false markers at the edges of its work areas and tries to mend them.
+set faster {R L L SL SL SL}
+set slower {SL L L R R R}
+proc swap_flavour {inst order} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+    return 0
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP|ICG)} $master]} {
+    return 0
+  }
+  set next [dict get $order $flavour]
+  if {$next eq $flavour} {
+    return 0
+  }
+  set target [[ord::get_db] findMaster $stem$next]
+  if {$target eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $target
+  return 1
+}
+
+# Driver instance of the net on a pin, given by its name in a timing report
+proc pin_driver {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  }
+  return ""
+}
+
+proc violating_pins {kind} {
+  set pins {}
+  sta::redirect_string_begin
+  report_check_types -$kind -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc report_state {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  puts "ECO $label: [llength [violating_pins max_slew]] slew and [llength [violating_pins max_capacitance]] load violations"
+}
+report_state before
+
+# SLEW AND LOAD
+# The driver of each net over its slew or load limit moves to the faster flavours.
+set swapped 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach pin [concat [violating_pins max_slew] [violating_pins max_capacitance]] {
+    set inst [pin_driver $pin]
+    if {$inst ne "" && $inst ne "NULL" && [swap_flavour $inst $faster]} {
+      incr changed
+    }
+  }
+  incr swapped $changed
+  if {$changed == 0} break
+}
+utl::info FLW 944 "ECO: $swapped drivers swapped for slew and load."
+
+# SETUP
+# Cells on each failing path move to the faster flavours, a path at a time.
+set swapped 0
+for {set round 0} {$round < 5} {incr round} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && [swap_flavour $inst $faster]} {
+        incr changed
+      }
+    }
+  }
+  incr swapped $changed
+  if {$changed == 0} break
+}
+utl::info FLW 945 "ECO: $swapped cells swapped for setup."
+
+# HOLD
+# Cells on each path that misses hold at the fast corner move to the slower flavours, where the
+# cell's own setup slack at the slow corner keeps 50 ps.
+set swapped 0
+for {set round 0} {$round < 5} {incr round} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slack_max] < 50} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && [swap_flavour $inst $slower]} {
+        incr changed
+      }
+    }
+  }
+  incr swapped $changed
+  if {$changed == 0} break
+}
+utl::info FLW 946 "ECO: $swapped cells swapped for hold."
+report_state after
+foreach pin [concat [violating_pins max_slew] [violating_pins max_capacitance]] {
+  set inst [pin_driver $pin]
+  puts "ECO left: $pin driven by [expr {$inst eq "" || $inst eq "NULL" ? "a port or macro" : "[$inst getName] ([[$inst getMaster] getName])"}]"
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
