@@ -108,6 +108,35 @@ proc tile_clock_node {sinks name y} {
   return [list [$buffer findITerm A] $x]
 }
 
+# Placement buffered the long core_clk input net as if it were a signal. Those buffers come out,
+# since the core's tree, once tapped from the tile tree, would otherwise run back to them at the
+# west edge: that branch made the tiles of the western half 110 ps late after routing.
+proc unbuffer_clock_input {net} {
+  while {1} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(wire|place|input|rebuffer|split)[0-9]} [$inst getName]]} {
+        set buffer $inst
+      }
+    }
+    if {$buffer eq ""} {
+      return
+    }
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    utl::info FLW 938 "Removed [$buffer getName] from the clock input."
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+unbuffer_clock_input [[$block findBTerm core_clk] getNet]
+
 set tile_sinks {}
 foreach iterm $::tile_clock_pins {
   lappend tile_sinks [list $iterm [[$iterm getBBox] xMin]]
@@ -375,3 +404,11 @@ check_placement -verbose
 estimate_parasitics -placement
 
 source $::env(NSC_SCRIPTS)/stage_figures.tcl
+
+# Tile clock pins at the slow corner
+set arrivals {}
+foreach pin [get_pins g_tile*/core_clk] {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  lappend arrivals [format %.1f [sta::time_sta_ui [dict get $times core_clk slow]]]
+}
+puts "FIGURES tile clock pins at slow: $arrivals"
