@@ -23,6 +23,7 @@ tile_signoff_1    999b664  6_final     +16.4    0       +18.7      0         0  
 core_signoff_1    003c27d  6_final     -57.3    -94.4   -9.1       0         0      2,604 (39%)   18,977
 tile_route_3      047d3ee  6_final     +16.7    0       +18.5      0         not    --            --
                                                                              run
+tile_route_4      1b8e81a  6_final     +18.3    0       +18.2      0         0      3,543 (64%)   25,620
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
 Records:
@@ -46,6 +47,8 @@ Records:
   its two whole sign-off runs and the own checks on it.
 - ``tile_route_3.rst``: the tile with centred M5 pairs and a slew margin,
   judged with ``--only`` on slack, slew, power, drop and routing.
+- ``tile_route_4.rst``: the tile with six M5 pairs at 9.648 um and the
+  ECO stage; its whole sign-off run passes.
 
 The core's area is its standard cells alone; its utilization of 39% counts
 the tiles and SRAMs too. Its TNS adds sign-off's totals over the failing
