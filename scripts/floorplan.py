@@ -282,15 +282,20 @@ def core(arguments):
     open(os.path.join(arguments.out, "macros.tcl"), "w").writelines(lines)
 
     # Pins: spike-in beside the scheduler, spike-out over the north spine, the rest on the west
-    # edge beside the AHB slave at the west end of the south spine.
+    # edge beside the AHB slave at the west end of the south spine. The chains through the tiles
+    # leave the tiles on their north edge, so their scan outputs sit on the west edge of the north
+    # spine. Beside the south spine, all sixteen chains crossed the tile row back to their ports.
     ports = modules["nsc_core"]["ports"]
     spike_in = bit_names(ports, lambda d, n: n.startswith("spike_in_") or n == "tick_in")
     spike_out = bit_names(ports, lambda d, n: n.startswith("spike_out_"))
-    west = sorted(set(bit_names(ports, lambda d, n: True)) - set(spike_in) - set(spike_out), key=natural_key)
+    scan_out = [f"scan_out[{chain}]" for chain in range(2 * len(tiles))]
+    west = sorted(set(bit_names(ports, lambda d, n: True)) - set(spike_in) - set(spike_out) - set(scan_out),
+                  key=natural_key)
     with open(os.path.join(arguments.out, "pins.tcl"), "w") as out:
         out.write(pin_constraint("bottom", spike_in, (scheduler_left - 20.0, crossbar_x)))
         out.write(pin_constraint("top", spike_out, (die_width / 4, 3 * die_width / 4)))
         out.write(pin_constraint("left", west, (CORE_MARGIN, row_y)))
+        out.write(pin_constraint("left", scan_out, (row_top, die_height - CORE_MARGIN)))
 
     # Bumps: VDD and VSS alternate in a checkerboard at 50 um over the whole core. M9 is thin
     # (0.4 ohm a square) and takes at most 2 um a strap, so M8 and M9 carry pairs of the widest
