@@ -153,7 +153,9 @@ Scan
 
 There are 17 scan chains on the west edge, each of one clock domain and at
 most 2,000 flops. Chains 0 to 15 run on ``core_clk``, two through each tile,
-and chain 16 runs on ``fab_clk``. In shift mode ``scan_en`` is held at 1 and
+and chain 16 runs on ``fab_clk``. The scan inputs and ``scan_out[16]`` lie
+beside the south spine, and ``scan_out[15:0]`` beside the north spine, where
+the chains end after leaving the tiles on their north edges. In shift mode ``scan_en`` is held at 1 and
 both clock ports run at 10 ns, so one load takes at most 2,000 cycles
 (20 us). Every clock gate has its test enable on ``scan_en``.
 
