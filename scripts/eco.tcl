@@ -117,17 +117,48 @@ for {set round 0} {$round < 5} {incr round} {
 utl::info FLW 945 "ECO: $swapped cells swapped for setup."
 
 # HOLD
-# Cells on each path that misses hold at the fast corner move to the slower flavours, where the
-# cell's own setup slack at the slow corner keeps 50 ps.
+# Cells that drive each endpoint that misses hold at the fast corner, back through single-input
+# cells to its register, move to the slower flavours, where each one's own setup slack at the slow
+# corner keeps 50 ps. The endpoints come from the report, because expanding these path ends in
+# Tcl crashed the timer.
+proc hold_endpoints {} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -format end -group_path_count 1000 -endpoint_path_count 1 -slack_max 0
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc hold_drivers {endpoint} {
+  set drivers {}
+  set pin [get_pins -quiet $endpoint]
+  for {set depth 0} {$pin ne "" && $depth < 12} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    lappend drivers [list [sta::sta_to_db_inst $cell] $driver]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    if {[llength $inputs] != 1} break
+    set pin $inputs
+  }
+  return $drivers
+}
+
 set swapped 0
 for {set round 0} {$round < 5} {incr round} {
   set changed 0
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [get_property $pin slack_max] < 50} continue
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$inst ne "NULL" && [swap_flavour $inst $slower]} {
+  foreach endpoint [hold_endpoints] {
+    foreach driver [hold_drivers $endpoint] {
+      lassign $driver inst pin
+      if {$inst eq "NULL" || [get_property $pin slack_max] < 50} continue
+      if {[swap_flavour $inst $slower]} {
         incr changed
       }
     }
