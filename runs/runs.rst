@@ -24,6 +24,7 @@ core_signoff_1    003c27d  6_final     -57.3    -94.4   -9.1       0         0  
 tile_route_3      047d3ee  6_final     +16.7    0       +18.5      0         not    --            --
                                                                              run
 tile_route_4      1b8e81a  6_final     +18.3    0       +18.2      0         0      3,543 (64%)   25,620
+core_signoff_2    b624c34  6_final     +37.8    0       -5.9       0         0      2,578 (39%)   18,478
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
 Records:
@@ -49,6 +50,10 @@ Records:
   judged with ``--only`` on slack, slew, power, drop and routing.
 - ``tile_route_4.rst``: the tile with six M5 pairs at 9.648 um and the
   ECO stage; its whole sign-off run passes.
+- ``core_grid_1.rst``: the core's grid against the drop, candidates drawn
+  on the layout of ``core_signoff_1`` (a trial).
+- ``core_signoff_2.rst``: the core on the signed-off tile and the dense grid,
+  its whole sign-off runs and the own checks on it.
 
 The core's area is its standard cells alone; its utilization of 39% counts
 the tiles and SRAMs too. Its TNS adds sign-off's totals over the failing

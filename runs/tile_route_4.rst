@@ -65,4 +65,4 @@ so the ECO had nothing to do. The same ECO on the layout of ``tile_route_2``
 had cut the flow's view from 48 slew violations to 15, and the 15 left there
 were scan-enable pins behind an SLVT BUFx24, which no swap can speed up.
 Nothing in this run went unchecked by sign-off. The project's own checks of
-the tile (scan shift, flat timing with the core) are recorded with the core.
+the tile (scan shift, flat timing with the core) are recorded with the core in ``runs/core_signoff_2.rst``.

@@ -9,22 +9,24 @@ at 256 synaptic updates a cycle, and neurons that fire leave as packets on the
 north link. An AHB-Lite slave on its own 500 MHz clock loads the tables. The
 design has full scan and clock gating.
 
-![Core routed, run core_signoff_1](runs/core_route_2.png)
+![Core routed, run core_signoff_2](runs/core_route_3.png)
 
-The design is not signed off. Both levels are routed to GDS with no router or
-DRC violation and have had a whole sign-off run. The tile's run is OPEN on its
-supply drop and on slew, and the core's on drop, timing, clocks, slew, the RTL
-comparison and one limit of the sign-off tool (see Closed and open).
+The tile (`nsc_tile`) is signed off: its whole sign-off run on the layout of
+run `tile_route_4` ends in SIGNOFF PASS. The core (`nsc_core`) is not. Its
+whole run on the layout of `core_signoff_2` is SIGNOFF OPEN on hold (-5.9 ps
+at FF on four scan inputs), slew (9 pins), the RTL comparison (20 merged
+registers) and one limit of the sign-off tool (see Closed and open).
 
-The RTL is frozen at commit `962b602`.
+The RTL is frozen at commit `962b602`, with one later change of the fire
+arbiter's declarations for the RTL comparison (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
-The layouts are those of runs `tile_route_2` (tile, flow of `d3f098c`) and
-`core_signoff_1` (core, flow of `841d6c4` with the views of `999b664`). The
-sign-off figures come from the whole runs recorded in `runs/signoff.csv` (tile
-on `999b664`, core on `003c27d`), and the project's own checks ran on the same
-layouts with the scripts of `003c27d`.
+The layouts are those of runs `tile_route_4` (tile, flow of `1b8e81a`) and
+`core_signoff_2` (core, flow of `fd806c9` on that tile's views). The
+sign-off figures come from the whole runs recorded in `runs/signoff.csv`
+(tile on `1b8e81a`, core on `b624c34`), and the project's own checks ran on
+the same layouts with the scripts of `b624c34`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,21 +36,22 @@ layouts with the scripts of `003c27d`.
 | RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.8%, tile 99.2% and 97.6% | sign-off `coverage` |
 | Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `mutants_2` |
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `mutants_2` |
-| Setup at SS, tile | no negative slack | +16.4 ps (func), +6.33 ns (shift) | `tile_signoff_1` |
-| Hold at SS and FF, tile | no negative slack | +18.7 ps at FF, +46.9 ps at SS | `tile_signoff_1` |
-| Setup at SS, core | no negative slack | -8.9 ps (one path), -57.3 ps on `scan_out[15]` | `core_signoff_1`, open |
-| Hold at SS and FF, core | no negative slack | -9.1 ps at FF on 20 scan inputs | `core_signoff_1`, open |
-| Port register skew | 5% of the period (45 ps) | tile 10.0 ps; core 100 ps | `tile_signoff_1`, `core_signoff_1`, open |
-| Slew limit (320 ps) | no pin over | tile 28 pins up to 346 ps; core 91 pins up to 462 ps | open |
-| Tile utilization | planned 58% | 63.7% after the tree and repair | `tile_signoff_1` |
-| SLVT share | at most 28% of cells | 24.0% of the whole core (tile 24.6%, core 17.4%) | `make check-slvt` |
+| Setup at SS, tile | no negative slack | +18.3 ps (func) | `tile_route_4` |
+| Hold at SS and FF, tile | no negative slack | +18.2 ps | `tile_route_4` |
+| Setup at SS, core | no negative slack | +37.8 ps (func) | `core_signoff_2` |
+| Hold at SS and FF, core | no negative slack | -5.9 ps at FF on 4 scan inputs | `core_signoff_2`, open |
+| Port register skew | 5% of the period (45 ps) | tile 10.9 ps, core 21.5 ps | `tile_route_4`, `core_signoff_2` |
+| Clock pin slew at TT | at most 60 ps | tile 20.1 ps, core 59.0 ps | `tile_route_4`, `core_signoff_2` |
+| Slew limit (320 ps) | no pin over | tile none (worst 293.5 ps); core 9 pins up to 376 ps | `core_signoff_2`, open |
+| Tile utilization | planned 58% | 63.1% after the tree and repair | `make check-clock-levels` |
+| SLVT share | at most 28% of cells | 24.0% of the whole core (tile 24.5%, core 17.9%) | `make check-slvt` |
 | Flops behind clock gates | at least 90% | 98.2% of 29,260 | `make check-gating` (placed) |
 | Macro enabled only when it reads or writes | every cycle | 12 runs, no miss; no enable pin constant | `make check-macro-enable` |
-| Idle standard-cell power, share of full load | at most 15% | 8.8% (4.82 of 54.82 mW) | `make check-power-ratio` |
-| 10% load standard-cell power, share of full load | at most 30% | 24.7% (13.52 of 54.82 mW) | `make check-power-ratio` |
-| Flat timing across both levels, SS and FF, both modes | no negative slack | setup -60.7 ps, hold -33.3 ps (func) | `make check-flat-timing`, open |
-| Clock arrival over all registers of both levels | not specified | 765 ps spread at SS, 577 ps at FF; core insertion 714 ps mean | `make check-clock-levels` |
-| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.698% (VDD); core 5.95% (VSS), 5.01% (VDD) | open |
+| Idle standard-cell power, share of full load | at most 15% | 8.6% (4.72 of 54.62 mW) | `make check-power-ratio` |
+| 10% load standard-cell power, share of full load | at most 30% | 24.4% (13.32 of 54.62 mW) | `make check-power-ratio` |
+| Flat timing across both levels, SS and FF, both modes | no negative slack | setup -7.4 ps into the tiles, hold -5.9 ps (func) | `make check-flat-timing`, open |
+| Clock arrival over all registers of both levels | not specified | 690 ps spread at SS, 468 ps at FF; core insertion 655 ps mean | `make check-clock-levels` |
+| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.450% (VDD); core 1.49% (VSS), 1.26% (VDD) | `tile_route_4`, `core_signoff_2` |
 | DRC, LVS, routing | clean | 0 router violations and DRC pass at both levels; LVS traced (ASAP7 has no deck) | sign-off |
 | Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656; core 16 chains of 1,823 to 1,825 and one of 90 | `make check-scan` |
 | No control output unknown after reset | none | none | `make check-reset-x` |
@@ -56,30 +59,34 @@ layouts with the scripts of `003c27d`.
 ### Power
 
 Sign-off's power and drop are taken over the loaded ticks of each run
-(`[power]` in the configurations). These are the tile's figures at TT:
+(`[power]` in the configurations). These are the tile's figures at TT
+(`runs/tile_route_4.rst`):
 
-| Run | Window (ns) | Tile power | Share of full load | VDD drop |
-|---|---|---|---|---|
-| `workload` (full load) | 81,589 to 84,969 | 6.04 mW | 100% | 0.698% |
-| `load10` | 26,657 to 29,944 | 1.30 mW | 21.5% | below 0.6% |
-| `idle` | 12,567 to 15,297 | 0.237 mW | 3.9% | 0.476% |
+| Run | Window (ns) | Tile power | Share of full load | VDD drop | VSS drop |
+|---|---|---|---|---|---|
+| `workload` (full load) | 81,589 to 84,969 | 6.03 mW | 100% | 0.450% | 0.418% |
+| `load10` | 26,657 to 29,944 | 1.30 mW | 21.5% | 0.287% | 0.262% |
+| `idle` | 12,567 to 15,297 | 0.237 mW | 3.9% | 0.284% | 0.260% |
 
-The core at full load draws 99.3 mW in sign-off, of which 94.7 mW is in the
-tiles and the SRAMs (the SRAMs' part rests on their Liberty and the
-specification's figures and is an estimate); its drop is 5.95% on VSS and
-5.01% on VDD. The shares of the targets come from `make check-power-ratio`,
-which runs the bench's three windows on the gate-level netlists of the core
-and all eight tiles and prices the standard cells alone at TT:
+At the core each tile counts with its own full-load figure and each SRAM
+with its Liberty and the specification's figure, so sign-off's core power
+barely moves between the runs (`runs/core_signoff_2.rst`):
+
+| Run | Core power | VSS drop | VDD drop |
+|---|---|---|---|
+| `workload` (full load) | 99.2 mW | 1.49% | 1.26% |
+| `load10` | 97.8 mW | 1.49% | 1.25% |
+| `idle` | 97.4 mW | 1.48% | 1.25% |
+
+The shares of the targets come from `make check-power-ratio`, which runs the
+bench's three windows on the gate-level netlists of the core and all eight
+tiles and prices the standard cells alone at TT:
 
 | Run | Standard cells | Share |
 |---|---|---|
-| `workload` (full load) | 54.82 mW | 100% |
-| `load10` | 13.52 mW | 24.7% |
-| `idle` | 4.82 mW | 8.8% |
-
-Sign-off's own runs of the core over the idle and 10% windows read 97.6 and
-98.0 mW with the same drop, because each tile counts there with its own
-full-load figure and each SRAM with a fixed one (`runs/core_signoff_1.rst`).
+| `workload` (full load) | 54.62 mW | 100% |
+| `load10` | 13.32 mW | 24.4% |
+| `idle` | 4.72 mW | 8.6% |
 
 ## Closed and open
 
@@ -87,55 +94,53 @@ Closed:
 - The specification (`doc/interface.rst`), the plan with its RTL freeze
   (`doc/plan.rst`), the integration notes and the review table.
 - The reference model, the full RTL, and the bench, whose twelve runs pass on
-  the RTL and on both final netlists; every stored neuron bit is now seen at 0
-  and 1 (`runs/mutants_2.rst`).
-- Both levels routed to GDS: the tile with no router violation
-  (`runs/tile_route_2.rst`), the core with eight tiles, a tile clock tree of
-  its own and the core's tree balanced against the tiles' insertion
-  (`runs/core_cts_1.rst`, `runs/core_signoff_1.rst`).
+  the RTL and on both final netlists.
+- The tile: routed to GDS and signed off (SIGNOFF PASS, `runs/tile_route_4.rst`),
+  with its drop at 0.450% and no slew miss after its M5 pairs moved to 9.648 um.
+- The core: routed to GDS with eight tiles, a tile clock tree of its own and
+  the core's tree balanced against the tiles' insertion; drop 1.49% on the
+  denser grid (`runs/core_grid_1.rst`), setup met, port register skew and clock
+  slew within their limits (`runs/core_signoff_2.rst`).
+- An ECO stage on the routed layout of each level (`scripts/eco.tcl`), which
+  swaps threshold flavours for slew, setup and hold and leaves every wire in
+  place. It is not a metal-level ECO: no cell is added and no net rerouted.
 - Scan in the layout: two chains in each tile and seventeen at the core,
   shifted in Icarus through every chain of the final netlists.
-- The whole sign-off has run once at each level and is recorded.
 - Hand-off views of both levels (GDS, LEF, Liberty and SPEF for each
   corner, netlist, SDC) are built by `make`.
 
 Open, each with a row in `signoff/pending`:
-- Tile drop 0.698% on VDD at full load against 0.6%, at its east edge, the
-  M5 pairs starting at the west side and leaving the easternmost cells 9.5 um
-  from a pair (`runs/tile_signoff_1.rst`).
-- Slew: 28 tile pins and 91 core pins over 320 ps. The flow's parasitics
-  gave the vias no resistance, so repair never saw them. An ECO on the routed
-  tile rerouted every net over the existing wires and was taken out of the
-  flow, so no ECO stage exists yet.
-- Core drop 5.95% (VSS) and 5.01% (VDD) against 1.8%, at the scheduler
-  macros' supply pins.
-- Core timing: -8.9 ps setup on one tile-to-sequencer path, -57.3 ps on the
-  functional timing of `scan_out[15]`, -9.1 ps hold at FF on 20 scan inputs;
-  port register skew up to 100 ps; clock slew 169 ps on 10 clock pins at TT
-  against 60 ps.
-- Core `rtl`: 82 RTL registers have no partner in the netlist, so 262 next
-  states stay unproved; the cause is not found. The final netlist equals the
-  synthesized one (`equiv`), and the bench passes on it.
+- Core hold: -5.9 ps at FF on four scan inputs in `spike_out`. The ECO's swaps
+  brought the flow's view from -13.6 to -6.5 ps and could not go further
+  without a buffer.
+- Core slew: 9 pins up to 376 ps against 320 ps, on nets whose drivers are
+  already SLVT buffers; a larger buffer would need new routing.
+- Core `rtl`: 20 RTL registers that synthesis merged (the sequencer's
+  `south_type` copies and `registers.tick_number`) find no partner in the
+  final netlist, though the same check passes on the synthesized netlist;
+  the cause is not found. `equiv` of the final against the synthesized netlist
+  passes on every register, and the bench passes on the final netlist.
 - Core `equiv:macros`, a limit of the tool: `[[inserted]]` names only ports,
   so the tile scan inputs that the layout feeds from core flops can't be
-  declared. `scripts/check_scan.py` stands in for them.
-- The core's `levels` stays open while the tile's run is OPEN.
-- Flat timing across the levels: setup -60.7 ps and hold -33.3 ps at FF on
-  port-input paths whose budgets the flat run counts from the mean over both
-  levels' registers. After routing, the tile tree's two halves arrive 110 ps
-  apart (`runs/core_signoff_1.rst`).
-- The next tile flow (centred M5 pairs, 20% slew margin, `runs/tile_route_3.rst`)
-  brought the tile's drop to 0.617% and its slew misses to 18 pins at SS, and
-  closed neither. `make` now builds that tile; the core has not been rebuilt
-  on it, so the core's figures above rest on the tile of `tile_route_2`.
-- No metal-level ECO stage exists yet, and `make signoff` has not been run
-  end to end from a clean checkout; its stages ran one at a time in this
-  build.
-- The bench's runs take about 48 s in sign-off, above its 40 s guide, because
-  every AHB access crosses a four-phase handshake, and the complemented loads
-  added 13% of simulated time.
+  declared (`g_tile*/scan_in*` is refused again with sign-off 1.6d).
+  `scripts/check_scan.py` stands in for them.
+- Flat timing across the levels: setup -7.4 ps into the tiles at SS and hold
+  -5.9 ps at FF. After routing the tile pins of tiles 0 to 3 arrive about
+  35 ps after those of tiles 4 to 7 at SS (110 ps in `core_signoff_1`; 4 ps
+  at global route).
+- A metal-level ECO, which adds or resizes cells and routes their nets again,
+  is not in the flow. Tried on the routed tile, the router, started afresh on
+  the finished layout, left 1,702 violations after its first pass, most of
+  them where its checker reports false markers at the edges of its work areas.
+- `make signoff` has not run end to end from a clean checkout; its stages ran
+  one at a time in this build. A `make` from a clean clone of `fd806c9`
+  rebuilt the tile to a database byte for byte equal to this build's (its
+  views differ only in their time stamps); its core had not finished when
+  this was written.
+- The bench's runs take about 45 s in sign-off, above its 40 s guide, because
+  every AHB access crosses a four-phase handshake.
 - The tile's hold repair put about 1,800 buffers on scan inputs against a
-  20 ps margin; the core's clock insertion is about 840 ps at SS.
+  20 ps margin.
 
 ## Tools
 
@@ -166,8 +171,9 @@ Everything else runs outside CI:
     make check-scan check-reset-x check-gating
 
 Each stage is redone only when the content of its inputs changes, and
-`build/` may start empty. On this machine the tile takes about 1 h 45 min to
-its views (72 min of detailed routing) and the core about 1 h 15 min.
+`build/` may start empty. On this machine the tile takes about 80 minutes to
+its views (63 of them in detailed routing) and the core about 75 minutes
+(38 in detailed routing).
 Sign-off of one level, or some of its checks, into a folder of its own:
 
     signoff run signoff/nsc_tile.toml --only power,ir -D load_run=test=idle \
