@@ -410,7 +410,9 @@ supply                  M1 rails, M2, straps on M5 and M6,  mesh on M7 to M9 ove
 Supply enters from a bump array at 50 um pitch over the whole core, with
 VDD and VSS alternating in a checkerboard. Over the 511.5 x 287.3 um core
 of run core_place_1 the script places 60 bumps. For IR analysis each bump feeds the M9 straps under its landing pad
-as points.
+as points. Run ``core_grid_1`` showed that one 1.6 um M9 strap a bump held
+half of the core's drop, so M8 and M9 carry 2 um pairs at 6.25 um, two of
+each net under every pad, and wide M5 pairs cover the SRAMs.
 
 IR drop
 -------
