@@ -134,9 +134,9 @@ Open, each with a row in `signoff/pending`:
   them where its checker reports false markers at the edges of its work areas.
 - `make signoff` has not run end to end from a clean checkout; its stages ran
   one at a time in this build. A `make` from a clean clone of `fd806c9`
-  rebuilt the tile to a database byte for byte equal to this build's (its
-  views differ only in their time stamps); its core had not finished when
-  this was written.
+  rebuilt both levels' final databases byte for byte equal to this build's
+  (the tile's views differ only in their time stamps); the core's views
+  were still being written, and no sign-off ran on that clone.
 - The bench's runs take about 45 s in sign-off, above its 40 s guide, because
   every AHB access crosses a four-phase handshake.
 - The tile's hold repair put about 1,800 buffers on scan inputs against a
