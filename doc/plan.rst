@@ -498,10 +498,18 @@ The RTL is frozen at commit ``962b602``. Both levels were placed, routed
 and run through the whole sign-off from it.
 A later RTL change needs a reason from a report, a review or a failing test.
 
-One change has been made since, with no change of function. The sign-off's
+Two changes have been made since, each with no change of function. The sign-off's
 comparison of the core's netlist with its RTL left 82 registers of the fire
 arbiter without a partner (run ``core_signoff_1``), because synthesis names
 the bits of an unpacked array (``count [8]``) in the other index order, and
 the bits of one tile then met the name of another. The arbiter's pointers and
 counts now live in the generate block of each tile. With that change the same
 check passes on the synthesized netlist, and the bench passes.
+
+The second comes from the same check on run ``core_signoff_2``. Synthesis had
+merged registers that always hold the same value, so 20 of the RTL's registers
+had no partner in the final netlist: the eight tile copies of the axon type
+(``south_type``) and the tick number, which the pending tick's slot
+(``pending_slot``) repeated bit for bit. The sequencer now keeps one type
+register for all tiles and reads the pending slot from the tick number. The
+bench, coverage, mutants and the planted faults pass on the changed RTL.

@@ -299,7 +299,7 @@ module nsc_core
   logic [31:0] operation_data;
   logic [7:0]  south_wake;
   logic [2:0]  south_op [8];
-  logic [1:0]  south_type [8];
+  logic [1:0]  south_type;
   logic [4:0]  south_neuron;
   logic [2:0]  south_field;
   logic [7:0]  north_busy;
@@ -439,7 +439,7 @@ module nsc_core
       .south_wake        (south_wake[t]),
       .south_op          (south_op[t]),
       .south_data        (row[32*t +: 32]),
-      .south_type        (south_type[t]),
+      .south_type        (south_type),
       .south_neuron      (south_neuron),
       .south_field       (south_field),
       .north_fire_valid  (fire_valid[t]),

@@ -51,7 +51,7 @@ module nsc_sequencer
   output logic [31:0]  operation_data,
   output logic [7:0]   south_wake,
   output logic [2:0]   south_op [8],
-  output logic [1:0]   south_type [8],
+  output logic [1:0]   south_type,
   output logic [4:0]   south_neuron,
   output logic [2:0]   south_field,
   input  logic [7:0]   north_busy,
@@ -85,7 +85,6 @@ module nsc_sequencer
   logic       read_force;
   logic       read_processed;
   logic       pending;
-  logic [5:0] pending_slot;
   logic       pending_force;
   logic       served;
   logic       launch_skip;
@@ -148,7 +147,6 @@ module nsc_sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       pending       <= 1'b0;
-      pending_slot  <= '0;
       pending_force <= 1'b0;
       skip_waiting  <= 1'b0;
       skip_slot     <= '0;
@@ -156,14 +154,13 @@ module nsc_sequencer
     end else begin
       if (tick_event) begin
         pending       <= 1'b1;
-        pending_slot  <= next_number;
         pending_force <= load_now;
       end else if (launch_start) begin
         pending <= 1'b0;
       end
       if (tick_event & pending & ~launch_start) begin
         skip_waiting <= 1'b1;
-        skip_slot    <= pending_slot;
+        skip_slot    <= tick_number;
         skip_force   <= pending_force;
       end else if (launch_skip) begin
         skip_waiting <= 1'b0;
@@ -232,7 +229,7 @@ module nsc_sequencer
         read_start <= 1'b0;
         read_force <= skip_force;
       end else if (launch_start) begin
-        read_slot  <= pending_slot;
+        read_slot  <= tick_number;
         read_start <= 1'b1;
         read_force <= pending_force;
       end
@@ -724,14 +721,21 @@ module nsc_sequencer
   // E4 TILE PORT REGISTERS
   logic south_clk;
 
+  // One type register serves every tile, because eight copies would hold the same value.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      south_type <= '0;
+    end else begin
+      south_type <= axon_type;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       if (rst) begin
-        south_op[t]   <= OP_NOP;
-        south_type[t] <= '0;
+        south_op[t] <= OP_NOP;
       end else begin
-        south_op[t]   <= stage3_tiles[t] ? stage3_op : OP_NOP;
-        south_type[t] <= axon_type;
+        south_op[t] <= stage3_tiles[t] ? stage3_op : OP_NOP;
       end
     end
   end
