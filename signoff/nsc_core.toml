@@ -46,9 +46,10 @@ gds = "build/nsc_tile/results/asap7/nsc_tile/base/6_final.gds"
 lib = { slow = "build/nsc_tile/views/nsc_tile_slow.lib", typical = "build/nsc_tile/views/nsc_tile_typical.lib", fast = "build/nsc_tile/views/nsc_tile_fast.lib" }
 
 # Scan chains are stitched in the layout through the tiles, so the RTL's chain 16 output is tied
-# low and its input unread.
+# low and its input unread. The tiles' scan inputs come from the core's ports in the RTL and from
+# core flops in the layout. With scan_en low no tile flop takes them, so both are held at 0.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the seventeen scan chains are stitched in the layout, after placement"
