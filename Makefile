@@ -136,8 +136,9 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sha
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO on the routed layout: design and timing repair with the extracted parasitics, then routing
-# of the changed nets alone. The result replaces 5_route.odb.
+# ECO on the routed layout with the extracted parasitics: threshold-flavour swaps at both levels,
+# then at the core buffers and sizes for what the swaps leave, with the changed nets routed again.
+# The result replaces 5_route.odb.
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.sha
 	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
@@ -214,7 +215,7 @@ $(eval $(call content_stamp,$(CORE_STAMPS)/place.sha,$(CORE_RESULTS)/2_floorplan
 $(eval $(call content_stamp,$(CORE_STAMPS)/cts.sha,$(CORE_RESULTS)/3_place.odb $(CORE_RESULTS)/3_place.sdc $(CORE_SDC) $(CORE_CONFIG) $(CORE_CTS_HOOKS),$(CORE_STAMPS)/place.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/grt.sha,$(CORE_RESULTS)/4_cts.odb $(CORE_RESULTS)/4_cts.sdc flow/nsc_core/post_global_route.tcl,$(CORE_STAMPS)/cts.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/route.sha,$(CORE_RESULTS)/5_1_grt.odb $(CORE_RESULTS)/5_1_grt.sdc,$(CORE_STAMPS)/grt.done))
-$(eval $(call content_stamp,$(CORE_STAMPS)/eco.sha,$(CORE_RESULTS)/5_3_fillcell.odb $(CORE_RESULTS)/5_route.sdc $(CORE_SDC) $(ECO_SCRIPTS),$(CORE_STAMPS)/route.done))
+$(eval $(call content_stamp,$(CORE_STAMPS)/eco.sha,$(CORE_RESULTS)/5_3_fillcell.odb $(CORE_RESULTS)/5_route.sdc $(CORE_SDC) $(ECO_SCRIPTS) scripts/eco_route.tcl,$(CORE_STAMPS)/route.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/final.sha,$(CORE_RESULTS)/5_route.odb $(CORE_RESULTS)/5_route.sdc flow/nsc_core/pre_final_report.tcl $(TILE_RESULTS)/6_final.gds,$(CORE_STAMPS)/eco.done))
 $(eval $(call content_stamp,$(CORE_STAMPS)/views.sha,$(CORE_RESULTS)/6_final.odb constraints/nsc_core_func.sdc scripts/write_views.tcl scripts/via_resistance.tcl,$(CORE_STAMPS)/final.done))
 
@@ -252,6 +253,7 @@ $(CORE_STAMPS)/route.done: $(CORE_STAMPS)/route.sha
 $(CORE_STAMPS)/eco.done: $(CORE_STAMPS)/eco.sha
 	$(CORE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(CORE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(CORE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	touch $@
 
 $(CORE_STAMPS)/final.done: $(CORE_STAMPS)/final.sha

@@ -336,8 +336,10 @@ foreach iterm $branch_registers {
 
 # PORT REGISTERS
 # Port budgets count from the mean clock arrival, and every register on a port path must see the
-# clock within 5% of the period of it. A late register moves up one buffer in its own branch,
-# and an early one gets a delay buffer in front, until it lies within 15 ps at the slow corner.
+# clock within 5% of the period of it. An early register gets a delay buffer in front, and a late
+# one moves, once, to the leaf net within 20 um of it that brings it nearest the mean, until each
+# lies within 15 ps at the slow corner. A late register once moved up to its leaf's upper net
+# instead, and that net's added load made the 30 registers on its other leaves 15 ps late.
 proc clock_driver {iterm} {
   foreach other [[$iterm getNet] getITerms] {
     if {[$other isOutputSignal]} {
@@ -345,6 +347,32 @@ proc clock_driver {iterm} {
     }
   }
   return ""
+}
+
+# Leaf net of the register's own clock domain, within 20 um, on which it would lie nearest the
+# mean, if that gains at least 5 ps
+proc better_leaf {iterm driver off leaf_nets} {
+  set domain [clock_domain [$iterm getNet]]
+  if {![dict exists $leaf_nets $domain]} {
+    return ""
+  }
+  set reach [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  lassign [[$iterm getInst] getLocation] x y
+  set own [pin_arrival [$driver findITerm Y]]
+  set best ""
+  set best_off [expr {abs($off) - 5}]
+  foreach leaf [dict get $leaf_nets $domain] {
+    lassign $leaf net leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach || $net eq [$iterm getNet]} continue
+    set leaf_driver [clock_driver [lindex [$net getITerms] 0]]
+    if {$leaf_driver eq ""} continue
+    set estimate [expr {abs($off + [pin_arrival [$leaf_driver findITerm Y]] - $own)}]
+    if {$estimate < $best_off} {
+      set best $net
+      set best_off $estimate
+    }
+  }
+  return $best
 }
 
 set port_inputs [get_ports {spike_in_valid spike_in_data[*] tick_in spike_out_ready scan_in[*]}]
@@ -358,6 +386,7 @@ foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells 
   }
 }
 utl::info FLW 937 "[dict size $port_registers] registers on port paths."
+set moved_registers [dict create]
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set mean [mean_clock_arrival core_clk slow]
@@ -371,20 +400,70 @@ for {set round 0} {$round < 4} {incr round} {
     set off [expr {[sta::time_sta_ui [dict get $times core_clk slow]] - $mean}]
     set spread [expr {max($spread, abs($off))}]
     set driver [clock_driver $iterm]
-    if {$off > 15 && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-      set upper [[$driver findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $upper
-      incr moved
+    if {$off > 15 && ![dict exists $moved_registers $name] && $driver ne ""} {
+      set leaf [better_leaf $iterm $driver $off $leaf_nets]
+      if {$leaf ne ""} {
+        $iterm disconnect
+        $iterm connect $leaf
+        dict set moved_registers $name 1
+        incr moved
+      }
     } elseif {$off < -15} {
       regsub -all {[^A-Za-z0-9_]} $name _ label
       delay_loads [list $iterm] port_clock_delay_${round}_$label
       incr delayed
     }
   }
-  utl::info FLW 936 [format "Port registers round %d: %.1f ps from the mean at most; %d moved up, %d delayed." \
+  utl::info FLW 936 [format "Port registers round %d: %.1f ps from the mean at most; %d moved, %d delayed." \
     $round $spread $moved $delayed]
   if {$moved == 0 && $delayed == 0} break
+}
+
+# A register still more than 20 ps late, with no leaf near it that arrives in time, is sped up
+# at its leaf's driver and the two buffers above it, which move to the SLVT flavour and then to
+# larger sizes, one at a time, each kept only if the largest offset of all port registers falls. A buffer of its own, fed from one to four
+# levels higher, raised the largest offset from 45 to between 58 and 85 ps, since its wire from
+# the tree loaded the upper net.
+proc port_spread {port_registers} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk slow]
+  set spread 0
+  dict for {name pins} $port_registers {
+    set times [::clock_arrival::at_vertex [lindex [[lindex $pins 1] vertices] 0] rise]
+    if {[dict exists $times core_clk slow]} {
+      set spread [expr {max($spread, abs([sta::time_sta_ui [dict get $times core_clk slow]] - $mean))}]
+    }
+  }
+  return $spread
+}
+
+set spread [port_spread $port_registers]
+set mean [mean_clock_arrival core_clk slow]
+dict for {name pins} $port_registers {
+  lassign $pins iterm pin
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk slow]
+      || [sta::time_sta_ui [dict get $times core_clk slow]] - $mean <= 20} continue
+  set net [$iterm getNet]
+  for {set level 1} {$level <= 3} {incr level} {
+    set driver [clock_driver [lindex [$net getITerms] 0]]
+    if {$driver eq "" || ![regexp {^(BUF.*_ASAP7_75t_)(L|R)$} [[$driver getMaster] getName] -> stem]} break
+    foreach candidate [list ${stem}SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL] {
+      set master [$driver getMaster]
+      set target [[ord::get_db] findMaster $candidate]
+      if {$target eq "NULL"} continue
+      $driver swapMaster $target
+      set trial [port_spread $port_registers]
+      if {$trial < $spread - 1} {
+        utl::info FLW 939 [format "%s: %s as %s, largest offset %.1f ps, was %.1f." \
+          $name [$driver getName] $candidate $trial $spread]
+        set spread $trial
+      } else {
+        $driver swapMaster $master
+      }
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
 # Scan enable switches only with the 10 ns test clock, where the shift mode times it, and the

@@ -1,0 +1,140 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+source $::env(NSC_FLOW_SDC)
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+proc violating_pins {kind} {
+  set pins {}
+  sta::redirect_string_begin
+  report_check_types -$kind -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set slew_misses [llength [violating_pins max_slew]]
+set load_misses [llength [violating_pins max_capacitance]]
+set hold_slack [worst_slack -min]
+set setup_slack [worst_slack -max]
+puts "ECO before: setup $setup_slack, hold $hold_slack, $slew_misses slew and $load_misses load violations"
+
+# Tile clock pins at the slow corner, where the core has tiles
+set arrivals {}
+foreach pin [get_pins -quiet g_tile*/core_clk] {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  lappend arrivals [format %.1f [sta::time_sta_ui [dict get $times core_clk slow]]]
+}
+puts "FIGURES tile clock pins at slow after routing: $arrivals"
+
+# With nothing left to mend, the flavour swaps' layout stands.
+set hold_margin 10
+if {$slew_misses == 0 && $load_misses == 0 && $setup_slack >= 0 && $hold_slack >= $hold_margin} {
+  utl::info FLW 950 "ECO: no cell added, the layout stays as routed."
+  exit
+}
+
+# START STATE
+remove_fillers
+global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections {}
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set connections [$net getName] [lsort $pins]
+}
+
+# REPAIR
+# Slew and load first, then setup at the slow corner and hold at the fast one. The routed nets
+# keep their extracted parasitics, and the new ones are estimated.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 5 -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# LEGALIZATION
+# Cells that kept their size are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# CHANGES
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set changed 0
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
+    incr changed
+  }
+}
+utl::info FLW 951 "ECO: $added cells added, $resized resized, $changed nets changed."
+
+# ROUTING
+# Global routing redraws the guides of the changed nets alone. Every signal wire is then taken out
+# and detailed routing starts afresh along the guides. With only the changed nets' wires taken
+# out, it stopped in its third pass on a pin of an untouched register that the new cells beside
+# it had left without an access point (DRT-1231).
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/5_route.odb
