@@ -18,9 +18,8 @@ foreach corner $::env(CORNERS) {
 
 # FLAVOUR SWAPS
 # Every cell of the kit comes in three threshold flavours with one layout and the same pins, so
-# a swap leaves every wire in place. An attempt that added buffers and routed their nets again
-# never converged, because the router, started afresh on a finished layout, reports hundreds of
-# false markers at the edges of its work areas and tries to mend them.
+# a swap leaves every wire in place. What the swaps leave at the core goes to eco_route.tcl,
+# which adds and resizes cells and routes again.
 set faster {R L L SL SL SL}
 set slower {SL L L R R R}
 proc swap_flavour {inst order} {

@@ -10,6 +10,10 @@ source $::env(NSC_FLOW_SDC)
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# Placement estimates first, for the nets that repair will create or change, then the extracted
+# parasitics over them for every routed net. With the extraction alone, new nets had no wire at
+# all (EST-0027), and a first round left 28 slew pins and -166 ps of setup once routed.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
@@ -64,12 +68,78 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [lsort $pins]
 }
 
+# DRIVERS OVER THE LIMITS
+# Each buffer or inverter that drives a pin over the slew or load limit goes up three sizes.
+# repair_design judges a net by its own estimate, and passed nets that the extraction put at
+# 400 ps.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set upsized 0
+foreach pin [concat [violating_pins max_slew] [violating_pins max_capacitance]] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {$inst eq "NULL" || ![regexp {^(BUF|INV)(x[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size flavour]} continue
+  set sizes [expr {$kind eq "BUF" ? $buffer_sizes : $inverter_sizes}]
+  set index [lsearch $sizes $kind$size]
+  if {$index < 0} continue
+  set target [[ord::get_db] findMaster [lindex $sizes [expr {min($index + 3, [llength $sizes] - 1)}]]_ASAP7_75t_$flavour]
+  if {$target ne "NULL" && $target ne [$inst getMaster]} {
+    $inst swapMaster $target
+    incr upsized
+  }
+}
+utl::info FLW 952 "ECO: $upsized drivers of pins over the slew or load limit upsized."
+
+# FAR CLOCK PINS
+# A register more than 60 um from the driver of its clock net gets a buffer of its own halfway
+# along, because the tree builder left some gated registers on a 110 um leaf wire at 150 ps.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  if {$net eq "NULL"} continue
+  set source ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq ""} continue
+  lassign [$inst getLocation] x y
+  lassign [$source getLocation] source_x source_y
+  if {abs($x - $source_x) + abs($y - $source_y) <= 60 * $dbu} continue
+  regsub -all {[^A-Za-z0-9_]} [$inst getName] _ label
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] eco_clock_$label]
+  $buffer setLocation [expr {($x + $source_x) / 2}] [expr {($y + $source_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  set own [odb::dbNet_create $block eco_clock_${label}_clock]
+  $own setSigType CLOCK
+  $clock disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $own
+  $clock connect $own
+  incr split
+}
+utl::info FLW 953 "ECO: $split far clock pins given a buffer of their own."
+
+# The edits above bypass the estimator, which then refuses to repair (EST-0104), so both sets
+# of parasitics are read again.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
 # REPAIR
-# Slew and load first, then setup at the slow corner and hold at the fast one. The routed nets
-# keep their extracted parasitics, and the new ones are estimated.
+# Slew and load first, then setup at the slow corner and hold at the fast one. Setup keeps 20 ps,
+# since the routing that follows moves every wire.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 5 -verbose
+if {[worst_slack -max] < 20} {
+  repair_timing -setup -setup_margin 20 -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 
