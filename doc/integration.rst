@@ -145,7 +145,7 @@ script places 60 bumps, and it places them again from the final outline.
 The core's IR budget is 3% at 1.25 times full-load power, from the bumps to
 the cells. The drop in the package up to the bumps is outside it. We give
 the tile 0.6% and the core 1.8% at the workload's own power. In run
-``core_signoff_2`` the core's drop at full load (99.2 mW) is 1.49% on VSS and
+``core_signoff_4`` the core's drop at full load (99.3 mW) is 1.49% on VSS and
 1.26% on VDD, and the tile's own is 0.450% (``tile_route_4``). The SRAM power
 in that analysis is what their Liberty states plus the specification's
 figures (9 mW crossbar, 1.5 mW for each of four scheduler macros, 1 mW

@@ -25,6 +25,10 @@ tile_route_3      047d3ee  6_final     +16.7    0       +18.5      0         not
                                                                              run
 tile_route_4      1b8e81a  6_final     +18.3    0       +18.2      0         0      3,543 (64%)   25,620
 core_signoff_2    b624c34  6_final     +37.8    0       -5.9       0         0      2,578 (39%)   18,478
+core_grt_2        eb3a6cf  5_1_grt     -44.5    -212.5  -119.1     0         not    --            19,754
+                                                                             run
+core_signoff_3    b24bb09  6_final     -166.5   -216.3  +4.8       0         0      2,591 (39%)   18,613
+core_signoff_4    80520a6  6_final     -71.3    -71.3   -52.7      0         0      2,601 (39%)   18,616
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
 Records:
@@ -54,6 +58,12 @@ Records:
   on the layout of ``core_signoff_1`` (a trial).
 - ``core_signoff_2.rst``: the core on the signed-off tile and the dense grid,
   its whole sign-off runs and the own checks on it.
+- ``core_signoff_3.rst``: the tree stage whose port register loop diverged
+  (``core_grt_2``, stopped at detailed routing), then the core on the
+  sequencer without merged registers, with a port register loop that no
+  longer loads upper nets, and the first round of the metal-level ECO.
+- ``core_signoff_4.rst``: the second ECO round, its whole sign-off run and
+  the own checks on it.
 
 The core's area is its standard cells alone; its utilization of 39% counts
 the tiles and SRAMs too. Its TNS adds sign-off's totals over the failing
