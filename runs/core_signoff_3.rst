@@ -1,5 +1,5 @@
 Core with the merged registers taken out and the metal-level ECO, run 3
-=====================================================================
+=======================================================================
 
 The core was rebuilt from synthesis (``make core-views``, 8 threads) on the
 unchanged tile of ``tile_route_4``, for three reasons:
@@ -38,14 +38,14 @@ larger sizes::
   [INFO FLW-0939] fire_arbiter/fire_ready\[0\]$_SDFF_PP0_: clkbuf_leaf_12_core_clk_regs as BUFx12_ASAP7_75t_SL, largest offset 35.4 ps, was 45.2.
   [INFO FLW-0939] fire_arbiter/fire_ready\[0\]$_SDFF_PP0_: clkbuf_leaf_12_core_clk_regs as BUFx16f_ASAP7_75t_SL, largest offset 28.8 ps, was 35.4.
 
-===========================  ==================  ==================
-Figure                       tree stage          global route
-===========================  ==================  ==================
-Setup / hold (ps)            -12.8 / +7.9        -41.7 / +10.0
-Mean arrival SS / FF         --                  696.3 / 419.7 ps
-Tile clock pins at SS        358.4 to 359.6 ps   376.6 to 380.7 ps
-Standard cells               --                  18,408
-===========================  ==================  ==================
+=====================  =================  =================
+Figure                 tree stage         global route
+=====================  =================  =================
+Setup / hold (ps)      -12.8 / +7.9       -41.7 / +10.0
+Mean arrival SS / FF   --                 696.3 / 419.7 ps
+Tile clock pins at SS  358.4 to 359.6 ps  376.6 to 380.7 ps
+Standard cells         --                 18,408
+=====================  =================  =================
 
 Global routing ended with no overflow. Its worst path is the enable of
 ``sequencer/read_back_gate``, the OR of all eight tiles' ``north_read_valid``
@@ -86,16 +86,16 @@ left without one. Routing all nets afresh along the guides converged.
 The whole sign-off run on that layout, with the pending rows of
 ``core_signoff_2``:
 
-=============================  ==================  ==================
-Figure                         core_signoff_2      ECO round 1
-=============================  ==================  ==================
-Setup at SS, func              +37.8 ps            -166.5 ps (2 ends)
-Hold at FF                     -5.9 ps (4 ends)    met
-Slew pins over 320 ps, SS      9, up to 376 ps     28, up to 416.7 ps
-Clock pin slew at TT           59.0 ps            150.8 ps (2 pins)
-``rtl``                        20 registers        passes
-``equiv``                      tool row            passes
-=============================  ==================  ==================
+=========================  ================  ==================
+Figure                     core_signoff_2    ECO round 1
+=========================  ================  ==================
+Setup at SS, func          +37.8 ps          -166.5 ps (2 ends)
+Hold at FF                 -5.9 ps (4 ends)  met
+Slew pins over 320 ps, SS  9, up to 376 ps   28, up to 416.7 ps
+Clock pin slew at TT       59.0 ps           150.8 ps (2 pins)
+``rtl``                    20 registers      passes
+``equiv``                  tool row          passes
+=========================  ================  ==================
 
 Hold closed, and the comparisons pass, but the round made setup and slew
 worse. The repairs had judged every new net by no wire at all (``EST-0027

@@ -36,20 +36,21 @@ run, ends in SIGNOFF OPEN with 27 checks passed; ``slack``, ``clocks`` and
 ``electrical`` are open. ``rtl`` and ``equiv`` pass, as do ``drc``, ``lvs``,
 ``routing``, ``grid`` and ``ir``.
 
-=============================  ==================  ==================  ==================
-Figure                         core_signoff_2      ECO round 1         ECO round 2
-=============================  ==================  ==================  ==================
-Setup at SS, func              +37.8 ps            -166.5 ps (2 ends)  -71.3 ps (1 end)
-Hold at FF                     -5.9 ps (4 ends)    +4.8 ps             -52.7 ps (2 ends)
-Slew pins over 320 ps, SS      9, up to 376 ps     28, up to 416.7 ps  8, up to 353.7 ps
-Clock pin slew at TT           59.0 ps            150.8 ps            46.8 ps
-Port register skew             21.5 ps            41.6 ps             55.2 ps (51.8 at SS)
-Insertion at SS, skew          655 ps, 122 ps      670 ps, 140 ps      670 ps, 147 ps
-Drop, VSS and VDD              1.49%, 1.26%        1.49%, 1.26%        1.49%, 1.26%
-Power at full load             99.2 mW             99.3 mW             99.3 mW
-``rtl``, ``equiv``             open, tool row      pass, pass          pass, pass
-=============================  ==================  ==================  ==================
+=========================  ================  ==================  =================
+Figure                     core_signoff_2    ECO round 1         ECO round 2
+=========================  ================  ==================  =================
+Setup at SS, func          +37.8 ps          -166.5 ps (2 ends)  -71.3 ps (1 end)
+Hold at FF                 -5.9 ps (4 ends)  +4.8 ps             -52.7 ps (2 ends)
+Slew pins over 320 ps, SS  9, up to 376 ps   28, up to 416.7 ps  8, up to 353.7 ps
+Clock pin slew at TT       59.0 ps           150.8 ps            46.8 ps
+Port register skew         21.5 ps           41.6 ps             55.2 ps
+Insertion at SS, skew      655 ps, 122 ps    670 ps, 140 ps      670 ps, 147 ps
+Drop, VSS and VDD          1.49%, 1.26%      1.49%, 1.26%        1.49%, 1.26%
+Power at full load         99.2 mW           99.3 mW             99.3 mW
+``rtl``, ``equiv``         open, tool row    pass, pass          pass, pass
+=========================  ================  ==================  =================
 
+Port register skew is the worst corner's, FF here; at SS it is 51.8 ps.
 The idle and 10% runs (``--only power,ir`` with the ``[vars]`` of each run)
 give 97.6 mW and 98.0 mW, with 1.49% on VSS and 1.25% on VDD in both.
 
@@ -81,17 +82,17 @@ The project's own checks ran on this layout with the scripts of
 ``80520a6``, those that need sign-off's netlists and parasitics on the whole
 run below:
 
-===========================  =========================================  ======
-Check                        Result                                     Verdict
-===========================  =========================================  ======
-``check_scan.py``, core      @@SCAN@@
-``check_slvt.py``            24.0% of the whole core (core 18.0%)       PASS
-``check_gating.py``          98.2% of 29,260 flops                      PASS
-``check_macro_enable.py``    12 runs, no miss, no constant enable       PASS
-``check_clock_levels.tcl``   spread 729.9 ps at SS, 453.0 ps at FF      PASS
-``check_power_ratio.py``     idle 8.8%, 10% load 24.7% of 54.82 mW      PASS
-``flat_timing.sh``           setup -70.9 ps, hold -52.7 ps (func)       FAIL
-===========================  =========================================  ======
+==========================  ======================================  =======
+Check                       Result                                  Verdict
+==========================  ======================================  =======
+``check_scan.py``, core     16 chains of 1,823 to 1,825, one of 90  PASS
+``check_slvt.py``           24.0% of the whole core (core 18.0%)    PASS
+``check_gating.py``         98.2% of 29,260 flops                   PASS
+``check_macro_enable.py``   12 runs, no miss, no constant enable    PASS
+``check_clock_levels.tcl``  spread 729.9 ps at SS, 453.0 ps at FF   PASS
+``check_power_ratio.py``    idle 8.8%, 10% load 24.7% of 54.82 mW   PASS
+``flat_timing.sh``          setup -70.9 ps, hold -52.7 ps (func)    FAIL
+==========================  ======================================  =======
 
 Flat timing fails on the core's own two misses, and no other path misses.
 Paths into the tiles meet setup by 126.4 ps and hold by 21.3 ps, against
@@ -99,7 +100,8 @@ Paths into the tiles meet setup by 126.4 ps and hold by 21.3 ps, against
 within 8.8 ps of each other at SS (391.4 to 400.2 ps).
 
 The gating check reads the placed database of this run, which the ECO does
-not change.
+not change in flops. The scan check read the netlist of the ECO's routed
+database (``5_route.odb``), to which the final stage adds only fill.
 
 Not done
 --------

@@ -9,49 +9,50 @@ at 256 synaptic updates a cycle, and neurons that fire leave as packets on the
 north link. An AHB-Lite slave on its own 500 MHz clock loads the tables. The
 design has full scan and clock gating.
 
-![Core routed, run core_signoff_2](runs/core_route_3.png)
+![Core routed, run core_signoff_4](runs/core_route_4.png)
 
 The tile (`nsc_tile`) is signed off: its whole sign-off run on the layout of
-run `tile_route_4` ends in SIGNOFF PASS. The core (`nsc_core`) is not. Its
-whole run on the layout of `core_signoff_2` is SIGNOFF OPEN on hold (-5.9 ps
-at FF on four scan inputs), slew (9 pins), the RTL comparison (20 merged
-registers) and one limit of the sign-off tool (see Closed and open).
+run `tile_route_4` ends in SIGNOFF PASS, on the current RTL as well. The core
+(`nsc_core`) is not. Its whole run on the layout of `core_signoff_4` is
+SIGNOFF OPEN on setup (-71.3 ps on one clock gate enable), hold (-52.7 ps on
+two scan inputs), slew (8 pins) and the skew of one port register (see Closed
+and open). The RTL comparison and the equivalence check now pass.
 
-The RTL is frozen at commit `962b602`, with one later change of the fire
-arbiter's declarations for the RTL comparison (`doc/plan.rst`, RTL freeze).
+The RTL is frozen at commit `962b602`, with two later changes for the RTL
+comparison that leave the function as it was (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 The layouts are those of runs `tile_route_4` (tile, flow of `1b8e81a`) and
-`core_signoff_2` (core, flow of `fd806c9` on that tile's views). The
+`core_signoff_4` (core, RTL and flow of `80520a6` on that tile's views). The
 sign-off figures come from the whole runs recorded in `runs/signoff.csv`
-(tile on `1b8e81a`, core on `b624c34`), and the project's own checks ran on
-the same layouts with the scripts of `b624c34`.
+(tile on `1b8e81a`, core on `485611a`), and the project's own checks ran on
+the same layouts with the scripts of `80520a6`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Full tick, slot read to last sweep update | at most 300 cycles | 295 | bench `workload` |
 | Synaptic updates per cycle, full load | at least 256 | 256 | bench `workload` |
 | Bench runs (twelve, self-checking), RTL and final netlists | all pass | all pass at both levels | sign-off `bench`, `gatesim` |
-| RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.8%, tile 99.2% and 97.6% | sign-off `coverage` |
-| Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `mutants_2` |
+| RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.9%, tile 99.2% and 97.6% | sign-off `coverage` |
+| Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` on `eb3a6cf` |
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `mutants_2` |
 | Setup at SS, tile | no negative slack | +18.3 ps (func) | `tile_route_4` |
 | Hold at SS and FF, tile | no negative slack | +18.2 ps | `tile_route_4` |
-| Setup at SS, core | no negative slack | +37.8 ps (func) | `core_signoff_2` |
-| Hold at SS and FF, core | no negative slack | -5.9 ps at FF on 4 scan inputs | `core_signoff_2`, open |
-| Port register skew | 5% of the period (45 ps) | tile 10.9 ps, core 21.5 ps | `tile_route_4`, `core_signoff_2` |
-| Clock pin slew at TT | at most 60 ps | tile 20.1 ps, core 59.0 ps | `tile_route_4`, `core_signoff_2` |
-| Slew limit (320 ps) | no pin over | tile none (worst 293.5 ps); core 9 pins up to 376 ps | `core_signoff_2`, open |
+| Setup at SS, core | no negative slack | -71.3 ps (func) on one clock gate enable | `core_signoff_4`, open |
+| Hold at SS and FF, core | no negative slack | -52.7 ps at FF on 2 scan inputs | `core_signoff_4`, open |
+| Port register skew | 5% of the period (45 ps) | tile 10.9 ps, core 51.8 ps at SS (55.2 ps at FF) on one register | `tile_route_4`, `core_signoff_4`, open |
+| Clock pin slew at TT | at most 60 ps | tile 20.1 ps, core 46.8 ps | `tile_route_4`, `core_signoff_4` |
+| Slew limit (320 ps) | no pin over | tile none (worst 293.5 ps); core 8 pins up to 354 ps | `core_signoff_4`, open |
 | Tile utilization | planned 58% | 63.1% after the tree and repair | `make check-clock-levels` |
-| SLVT share | at most 28% of cells | 24.0% of the whole core (tile 24.5%, core 17.9%) | `make check-slvt` |
+| SLVT share | at most 28% of cells | 24.0% of the whole core (tile 24.5%, core 18.0%) | `make check-slvt` |
 | Flops behind clock gates | at least 90% | 98.2% of 29,260 | `make check-gating` (placed) |
 | Macro enabled only when it reads or writes | every cycle | 12 runs, no miss; no enable pin constant | `make check-macro-enable` |
-| Idle standard-cell power, share of full load | at most 15% | 8.6% (4.72 of 54.62 mW) | `make check-power-ratio` |
-| 10% load standard-cell power, share of full load | at most 30% | 24.4% (13.32 of 54.62 mW) | `make check-power-ratio` |
-| Flat timing across both levels, SS and FF, both modes | no negative slack | setup -7.4 ps into the tiles, hold -5.9 ps (func) | `make check-flat-timing`, open |
-| Clock arrival over all registers of both levels | not specified | 690 ps spread at SS, 468 ps at FF; core insertion 655 ps mean | `make check-clock-levels` |
-| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.450% (VDD); core 1.49% (VSS), 1.26% (VDD) | `tile_route_4`, `core_signoff_2` |
+| Idle standard-cell power, share of full load | at most 15% | 8.8% (4.82 of 54.82 mW) | `make check-power-ratio` |
+| 10% load standard-cell power, share of full load | at most 30% | 24.7% (13.52 of 54.82 mW) | `make check-power-ratio` |
+| Flat timing across both levels, SS and FF, both modes | no negative slack | setup -70.9 ps and hold -52.7 ps (func), both at the core's own misses; into the tiles +126.4 ps and +21.3 ps | `make check-flat-timing`, open |
+| Clock arrival over all registers of both levels | not specified | 730 ps spread at SS, 453 ps at FF; tile clock pins within 8.8 ps of each other at SS | `make check-clock-levels` |
+| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.450% (VDD); core 1.49% (VSS), 1.26% (VDD) | `tile_route_4`, `core_signoff_4` |
 | DRC, LVS, routing | clean | 0 router violations and DRC pass at both levels; LVS traced (ASAP7 has no deck) | sign-off |
 | Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656; core 16 chains of 1,823 to 1,825 and one of 90 | `make check-scan` |
 | No control output unknown after reset | none | none | `make check-reset-x` |
@@ -70,13 +71,13 @@ Sign-off's power and drop are taken over the loaded ticks of each run
 
 At the core each tile counts with its own full-load figure and each SRAM
 with its Liberty and the specification's figure, so sign-off's core power
-barely moves between the runs (`runs/core_signoff_2.rst`):
+barely moves between the runs (`runs/core_signoff_4.rst`):
 
 | Run | Core power | VSS drop | VDD drop |
 |---|---|---|---|
-| `workload` (full load) | 99.2 mW | 1.49% | 1.26% |
-| `load10` | 97.8 mW | 1.49% | 1.25% |
-| `idle` | 97.4 mW | 1.48% | 1.25% |
+| `workload` (full load) | 99.3 mW | 1.49% | 1.26% |
+| `load10` | 98.0 mW | 1.49% | 1.25% |
+| `idle` | 97.6 mW | 1.49% | 1.25% |
 
 The shares of the targets come from `make check-power-ratio`, which runs the
 bench's three windows on the gate-level netlists of the core and all eight
@@ -84,9 +85,9 @@ tiles and prices the standard cells alone at TT:
 
 | Run | Standard cells | Share |
 |---|---|---|
-| `workload` (full load) | 54.62 mW | 100% |
-| `load10` | 13.32 mW | 24.4% |
-| `idle` | 4.72 mW | 8.6% |
+| `workload` (full load) | 54.82 mW | 100% |
+| `load10` | 13.52 mW | 24.7% |
+| `idle` | 4.82 mW | 8.8% |
 
 ## Closed and open
 
@@ -96,48 +97,53 @@ Closed:
 - The reference model, the full RTL, and the bench, whose twelve runs pass on
   the RTL and on both final netlists.
 - The tile: routed to GDS and signed off (SIGNOFF PASS, `runs/tile_route_4.rst`),
-  with its drop at 0.450% and no slew miss after its M5 pairs moved to 9.648 um.
+  with its drop at 0.450% and no slew miss. Its whole sign-off run was
+  repeated on the current RTL and passes again.
 - The core: routed to GDS with eight tiles, a tile clock tree of its own and
-  the core's tree balanced against the tiles' insertion; drop 1.49% on the
-  denser grid (`runs/core_grid_1.rst`), setup met, port register skew and clock
-  slew within their limits (`runs/core_signoff_2.rst`).
-- An ECO stage on the routed layout of each level (`scripts/eco.tcl`), which
-  swaps threshold flavours for slew, setup and hold and leaves every wire in
-  place. It is not a metal-level ECO: no cell is added and no net rerouted.
+  the core's tree balanced against the tiles' insertion. Drop 1.49% (VSS) and 1.26% (VDD) on the
+  dense grid, DRC, LVS and routing clean, and the tile clock pins within
+  8.8 ps of each other after routing (35 ps in `core_signoff_2`).
+- The RTL comparison (`rtl`) and the equivalence check (`equiv`) pass at the
+  core. Synthesis had merged registers that always held the same value, and
+  the sequencer now holds each value once. The tiles' scan inputs are held
+  at 0 beside `scan_en` in the functional comparison, since no tile flop
+  takes them while `scan_en` is low.
+- A metal-level ECO stage at the core (`scripts/eco_route.tcl`, after the
+  flavour swaps of `scripts/eco.tcl` at both levels). It repairs slew, load,
+  setup and hold on the extracted layout, legalizes only new and resized
+  cells, and routes every net again along the guides. Its two rounds and
+  what each did to the misses are in `runs/core_signoff_3.rst` and
+  `runs/core_signoff_4.rst`.
 - Scan in the layout: two chains in each tile and seventeen at the core,
   shifted in Icarus through every chain of the final netlists.
 - Hand-off views of both levels (GDS, LEF, Liberty and SPEF for each
   corner, netlist, SDC) are built by `make`.
+- `make signoff-tile` from a clean clone of `331f67e` rebuilt the tile to GDS
+  with a final database equal byte for byte to this build's, and its sign-off
+  run passed.
 
 Open, each with a row in `signoff/pending`:
-- Core hold: -5.9 ps at FF on four scan inputs in `spike_out`. The ECO's swaps
-  brought the flow's view from -13.6 to -6.5 ps and could not go further
-  without a buffer.
-- Core slew: 9 pins up to 376 ps against 320 ps, on nets whose drivers are
-  already SLVT buffers; a larger buffer would need new routing.
-- Core `rtl`: 20 RTL registers that synthesis merged (the sequencer's
-  `south_type` copies and `registers.tick_number`) find no partner in the
-  final netlist, though the same check passes on the synthesized netlist;
-  the cause is not found. `equiv` of the final against the synthesized netlist
-  passes on every register, and the bench passes on the final netlist.
-- Core `equiv:macros`, a limit of the tool: `[[inserted]]` names only ports,
-  so the tile scan inputs that the layout feeds from core flops can't be
-  declared (`g_tile*/scan_in*` is refused again with sign-off 1.6d).
-  `scripts/check_scan.py` stands in for them.
-- Flat timing across the levels: setup -7.4 ps into the tiles at SS and hold
-  -5.9 ps at FF. After routing the tile pins of tiles 0 to 3 arrive about
-  35 ps after those of tiles 4 to 7 at SS (110 ps in `core_signoff_1`; 4 ps
-  at global route).
-- A metal-level ECO, which adds or resizes cells and routes their nets again,
-  is not in the flow. Tried on the routed tile, the router, started afresh on
-  the finished layout, left 1,702 violations after its first pass, most of
-  them where its checker reports false markers at the edges of its work areas.
-- `make signoff` has not run end to end from a clean checkout; its stages ran
-  one at a time in this build. A `make` from a clean clone of `fd806c9`
-  rebuilt both levels' final databases byte for byte equal to this build's
-  (the tile's views differ only in their time stamps); the core's views
-  were still being written, and no sign-off ran on that clone.
-- The bench's runs take about 45 s in sign-off, above its 40 s guide, because
+- Core setup: -71.3 ps at SS on the enable of `sequencer/read_back_gate`,
+  the OR of all eight tiles' `north_read_valid` into a clock gate whose
+  clock arrives about 250 ps before the tiles' flops. The same path met
+  timing by 97 ps on the placement of `core_signoff_2`. Registering the OR
+  ahead of the gate would remove the miss, and that is an RTL change.
+- Core hold: -52.7 ps at FF on the scan inputs of two `sequencer/window_rdata`
+  registers. The second ECO round put a buffer halfway along their 113 um
+  clock wire, which mended their clock slew (150.8 ps) but moved their clock,
+  and its hold repair did not see the whole shift.
+- Core port register skew: 51.8 ps at SS and 55.2 ps at FF against 45.5 ps on
+  `fire_arbiter/fire_ready[0]`, placed 75 um from its leaf driver with no
+  other ungated leaf within 80 um.
+- Core slew: 8 pins up to 354 ps against 320 ps on long wires of repeater
+  buffers.
+- Flat timing across the levels fails on the same setup and hold misses;
+  paths into the tiles meet timing by 126.4 ps (setup) and 21.3 ps (hold).
+- `make signoff` has not run end to end from a clean checkout. A clean clone
+  ran the tile through its sign-off and the core into its ECO stage, and was
+  stopped there when the ECO script changed. A `make` from a clean clone of
+  `fd806c9` had rebuilt both levels' final databases byte for byte.
+- The bench's runs take about 42 s in sign-off, above its 40 s guide, because
   every AHB access crosses a four-phase handshake.
 - The tile's hold repair put about 1,800 buffers on scan inputs against a
   20 ps margin.
@@ -160,8 +166,9 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` at both l
 beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
-both levels, and the four-state reset simulation. It took about 11 minutes from a
-clean checkout on this machine's 15 cores.
+both levels, and the four-state reset simulation. It took about 15 minutes from a
+clean clone of `80520a6` with an empty HOME, on this machine's 15 cores beside
+other runs.
 
 Everything else runs outside CI:
 
@@ -172,8 +179,9 @@ Everything else runs outside CI:
 
 Each stage is redone only when the content of its inputs changes, and
 `build/` may start empty. On this machine the tile takes about 80 minutes to
-its views (63 of them in detailed routing) and the core about 75 minutes
-(38 in detailed routing).
+its views (63 of them in detailed routing). The core is routed twice, once
+in the flow and once in its ECO stage, and each detailed routing took about
+50 minutes beside other runs.
 Sign-off of one level, or some of its checks, into a folder of its own:
 
     signoff run signoff/nsc_tile.toml --only power,ir -D load_run=test=idle \
