@@ -166,9 +166,8 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` at both l
 beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
-both levels, and the four-state reset simulation. It took about 15 minutes from a
-clean clone of `80520a6` with an empty HOME, on this machine's 15 cores beside
-other runs.
+both levels, and the four-state reset simulation. It took about 10 minutes from a
+clean clone of `6686af1` with an empty HOME, on this machine's 15 cores.
 
 Everything else runs outside CI:
 
