@@ -32,6 +32,7 @@ core_signoff_4    80520a6  6_final     -71.3    -71.3   -52.7      0         0  
 core_signoff_5    2b04d17  5_1_grt     +4.7     0       +9.8       0         not    --            18,580
                                                                              run
 rebuild_1         f99850c  6_final     +18.3    0       +18.2      0         0      3,543 (64%)   25,620
+core_signoff_6    f99850c  6_final     +33.6    0       +6.4       0         0      2,609 (39%)   18,850
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
 Records:
@@ -76,6 +77,8 @@ Records:
   row) came out as ``tile_route_4`` figure for figure and passed its whole
   sign-off run again, and the core matched ``core_signoff_5`` up to global
   routing.
+- ``core_signoff_6.rst``: the core of that rebuild through the ECO's last
+  round of swaps, signed off (SIGNOFF PASS), with the own checks on it.
 
 The core's area is its standard cells alone; its utilization of 39% counts
 the tiles and SRAMs too. Its TNS adds sign-off's totals over the failing

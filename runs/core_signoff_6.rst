@@ -1,0 +1,132 @@
+Core with the last round of flavour swaps, run 6
+=================================================
+
+This is the core of ``rebuild_1`` carried through its ECO stage, final
+stage, views and sign-off. The build started with an empty ``build/`` on
+this machine at ``f99850c`` (``runs/rebuild_1.rst``), reached the core's
+detailed routing in one session, and was resumed with ``make core-views``
+(8 threads) at the ECO stage, which the machine's stop had cut off. Every
+stage ran on committed files of ``f99850c``; later commits change only
+records and documents. Against ``core_signoff_5`` the flow differs only by
+the ECO's last round of swaps.
+
+![Core routed, run core_signoff_6](core_route_6.png)
+
+ECO
+---
+
+The first two steps repeated run 5 exactly::
+
+  ECO before: 28 slew and 0 load violations
+  [INFO FLW-0944] ECO: 15 drivers swapped for slew and load.
+  [INFO FLW-0946] ECO: 71 cells swapped for hold.
+  ECO after: 17 slew and 0 load violations
+  ECO before: setup 18.955059819770902, hold -5.031530767706214, 17 slew and 0 load violations
+  [INFO FLW-0951] ECO: 270 cells added, 18 resized, 540 nets changed.
+  violations by iteration: 7288 864 591 19 4 4 0
+
+The ECO's detailed routing took 1 h 56 min here. The last round then read
+the extraction of the new wires and found the 3 slew pins that sign-off had
+reported on run 5::
+
+  worst slack max 31.3
+  worst slack min 6.4
+  ECO before: 3 slew and 0 load violations
+  [INFO FLW-0944] ECO: 3 drivers swapped for slew and load.
+  ECO after: 0 slew and 0 load violations
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/nsc_core.toml --record``, 45 minutes)
+ends in SIGNOFF PASS with 30 checks passed; ``frozen``, ``antenna``,
+``rebuilt`` and ``record`` do not apply. The run started with the pending
+row of the core's slew removed. ``drc`` ran the deck on 302 of the die's
+1,508 windows, as sign-off samples them.
+
+==========================  ====================  ===========================
+Figure                      core_signoff_5        core_signoff_6
+==========================  ====================  ===========================
+Setup at SS, func           passed, not read      +33.6 ps
+Hold, worst corner          passed, not read      +6.4 ps (FF)
+Slew at SS, worst pin       351.2 ps (3 over)     316.0 ps (none over)
+Clock pin slew at TT        passed, not read      42.8 ps
+Port register skew          passed, not read      26.7 ps (SS)
+Insertion at SS, skew       not read              681 ps, 119 ps
+Drop, VSS and VDD           passed, not read      1.49%, 1.26%
+Power at full load          not read              99.3 mW
+Wire length, vias           not read              255,306 um, 199,873
+Cells, area                 not read              18,850, 2,609 um2
+==========================  ====================  ===========================
+
+The worst setup path runs from the ``spike_out_ready`` port into the
+spike-out register, and the worst hold path is a scan input inside the fire
+arbiter's buffers. The slowest remaining slew is ``registers/_1322_/A1``,
+4 ps under the limit.
+
+The idle and 10% runs (``--only power,ir`` with the ``[vars]`` of each run,
+``--out`` of their own) give:
+
+=========================  ===========  =========  =========
+Run                        Core power   VSS drop   VDD drop
+=========================  ===========  =========  =========
+``workload`` (full load)   99.3 mW      1.49%      1.26%
+``load10``                 97.9 mW      1.49%      1.25%
+``idle``                   97.5 mW      1.49%      1.25%
+=========================  ===========  =========  =========
+
+Own checks
+----------
+
+The project's own checks ran on this layout, those that need sign-off's
+netlists and parasitics on the whole run above:
+
+==========================  ======================================  =======
+Check                       Result                                  Verdict
+==========================  ======================================  =======
+``check_scan.py``, tile     2 chains of 1,657 and 1,656             PASS
+``check_scan.py``, core     16 chains of 1,822 to 1,825, one of 90  PASS
+``check_reset_x.sh``        no control output unknown after reset   PASS
+``check_slvt.py``           24.0% of the whole core (core 18.8%)    PASS
+``check_gating.py``         98.2%, 28,729 of 29,263 flops           PASS
+``check_macro_enable.py``   12 runs, no miss, no constant enable    PASS
+``check_clock_levels.tcl``  spread 743.3 ps at SS, 485.6 ps at FF   PASS
+``check_power_ratio.py``    idle 8.8%, 10% load 24.5% of 54.72 mW   PASS
+``flat_timing.sh``          setup +6.3 ps (SS), hold +2.5 ps (FF)   PASS
+==========================  ======================================  =======
+
+Flat timing reads both netlists with each tile's own parasitics::
+
+  mode   corner check    WNS (ps)       TNS (ps)   into tiles out of tiles
+  func   SS  setup         6.3            0.0         11.1        120.3
+  func   SS  hold         20.3            0.0         70.8         39.5
+  func   FF  hold          2.5            0.0          6.1          2.5
+  shift  SS  setup      6229.4            0.0       9188.1         none
+  shift  SS  hold         30.1            0.0        113.4         none
+  shift  FF  hold         10.4            0.0         31.8         none
+
+The worst setup path flat is the one that sign-off reports worst, from the
+``spike_out_ready`` port into ``spike_out/spike_out_data[6]``, at +6.3 ps
+flat against +33.6 ps in sign-off. It lies in the core's own logic, and the
+cause of the 27 ps between the two was not traced in this run. The shift runs list 48,817 unconstrained endpoints, with
+``scan_en`` held at 1, and the script does not judge that count; sign-off's
+``constrained`` check passed in both modes.
+
+The power ratios price the standard cells alone at TT, from the bench's
+windows on the gate-level netlists of the core and the eight tiles. The
+macro column is printed and left out of the shares::
+
+  idle       2730 ns  sequential 0.755  combinational 0.761  clock 3.310  macros 30.380  standard cells 4.820 mW
+  load10     3287 ns  sequential 2.650  combinational 2.220  clock 8.580  macros 30.380  standard cells 13.420 mW
+  workload   3380 ns  sequential 13.300  combinational 17.600  clock 23.900  macros 30.380  standard cells 54.720 mW
+  POWER_RATIO PASS idle 4.820 mW = 8.8% (limit 15%), load10 13.420 mW = 24.5% (limit 30%), full load 54.720 mW, standard cells at TT
+
+The tile clock pins lie within 13.6 ps of each other at SS (397.6 to
+411.2 ps), and each tile's registers 334 to 361 ps behind its pin.
+
+Not done
+--------
+
+``make signoff`` did not run as one invocation. Its stages ran from an
+empty ``build/`` at ``f99850c`` in three ``make`` runs over two sessions,
+the last of them resumed at the ECO stage after the machine's stop.

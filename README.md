@@ -9,18 +9,19 @@ at 256 synaptic updates a cycle, and neurons that fire leave as packets on the
 north link. An AHB-Lite slave on its own 500 MHz clock loads the tables. The
 design has full scan and clock gating.
 
-![Core routed, run core_signoff_5](runs/core_route_5.png)
+![Core routed, run core_signoff_6](runs/core_route_6.png)
 
-The tile (`nsc_tile`) is signed off: its whole sign-off run on the layout of
+Both levels reach SIGNOFF PASS. The tile's whole sign-off run on the layout of
 run `tile_route_4` ends in SIGNOFF PASS, and a clean rebuild on this machine
 at commit `f99850c` gave the same layout figure for figure and passed again
-(`runs/rebuild_1.rst`). The core (`nsc_core`) is not signed off. On the
-layout of `core_signoff_5` (flow of `2b04d17`) sign-off's slack and clock
-checks passed, and its electrical check was open on 3 slew pins; that whole
-run was cut off by the machine's stop before its verdict. The flow now ends
-the core's ECO stage with a last round of flavour swaps on the new wires
-(`f99850c`), and the core built with it has not yet reached sign-off (see
-Closed and open).
+(`runs/rebuild_1.rst`). The core's whole sign-off run on the layout of
+`core_signoff_6`, from the same rebuild, ends in SIGNOFF PASS with 30 checks
+passed, and the project's own checks pass on that layout
+(`runs/core_signoff_6.rst`). `signoff/pending` is empty. The specification
+counts the design as signed off once a single `make signoff` from a clean
+checkout gives this result, and that single run has not been made: these
+layouts were built from an empty `build/` in several `make` runs (see Closed
+and open).
 
 The RTL is frozen at commit `962b602`, with three later changes: two for the
 RTL comparison that leave the function as it was, and one that opens the
@@ -30,14 +31,12 @@ miss (`56a9b02`; `doc/plan.rst`, RTL freeze).
 ## Targets and results
 
 The tile's layout is that of run `tile_route_4` (flow of `1b8e81a`), whose
-whole sign-off run is recorded in `runs/signoff.csv` and was repeated with the
-same figures in `rebuild_1` (`f99850c`). The core's figures come from two
-layouts, each row naming its run: `core_signoff_5` (RTL of `56a9b02`, flow of
-`2b04d17`), whose whole sign-off run was cut off before its verdict, so that
-only the verdicts and figures that it printed are used; and `core_signoff_4`
-(RTL and flow of `80520a6`, sign-off recorded on `485611a`) for the checks
-that have not run on `core_signoff_5`. The project's own checks ran with the
-scripts of the layout's commit (`2b04d17` and `80520a6`).
+whole sign-off run is recorded in `runs/signoff.csv` and was repeated with
+the same figures in `rebuild_1` (`f99850c`). The core's layout is that of
+`core_signoff_6`, built from an empty `build/` with the RTL, flow and
+scripts of `f99850c`; its whole sign-off run is recorded in
+`runs/signoff.csv`, and the own checks ran on it with the scripts of that
+commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,26 +44,26 @@ scripts of the layout's commit (`2b04d17` and `80520a6`).
 | Synaptic updates per cycle, full load | at least 256 | 256 | bench `workload` |
 | Bench runs (twelve, self-checking), RTL and final netlists | all pass | all pass at both levels | sign-off `bench`, `gatesim` |
 | RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.9%, tile 99.2% and 97.6% | sign-off `coverage` |
-| Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` on `eb3a6cf` |
-| Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `mutants_2` |
+| Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `core_signoff_6` |
+| Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants`, `rebuild_1` |
 | Setup at SS, tile | no negative slack | +18.3 ps (func) | `tile_route_4` |
 | Hold at SS and FF, tile | no negative slack | +18.2 ps | `tile_route_4` |
-| Setup at SS, core | no negative slack | sign-off's `slack` passed (figure not read before the stop); +4.7 ps at global route | `core_signoff_5` |
-| Hold at SS and FF, core | no negative slack | sign-off's `slack` passed (figure not read); +9.8 ps at global route | `core_signoff_5` |
-| Port register skew | 5% of the period (45 ps) | tile 10.9 ps; core within the limit (sign-off's `clocks` passed, figure not read) | `tile_route_4`, `core_signoff_5` |
-| Clock pin slew at TT | at most 60 ps | tile 20.1 ps; core within the limit (sign-off's `clocks` passed) | `tile_route_4`, `core_signoff_5` |
-| Slew limit (320 ps) | no pin over | tile none (worst 293.5 ps); core 3 pins up to 351.2 ps | `tile_route_4`, `core_signoff_5`, open |
+| Setup at SS, core | no negative slack | +33.6 ps (func) | `core_signoff_6` |
+| Hold at SS and FF, core | no negative slack | +20.3 ps at SS, +6.4 ps at FF | `core_signoff_6` |
+| Port register skew | 5% of the period (45 ps) | tile 10.9 ps; core 26.7 ps (SS) | `tile_route_4`, `core_signoff_6` |
+| Clock pin slew at TT | at most 60 ps | tile 20.1 ps; core 42.8 ps | `tile_route_4`, `core_signoff_6` |
+| Slew limit (320 ps) | no pin over | tile none (worst 293.5 ps); core none (worst 316.0 ps) | `tile_route_4`, `core_signoff_6` |
 | Tile utilization | planned 58% | 63.1% after the tree and repair | `make check-clock-levels` |
-| SLVT share | at most 28% of cells | 24.0% of the whole core (tile 24.5%, core 18.8%) | `make check-slvt` on `core_signoff_5` |
-| Flops behind clock gates | at least 90% | 98.2% (28,729 of 29,263) | `make check-gating` (placed) on `core_signoff_5` |
-| Macro enabled only when it reads or writes | every cycle | 12 runs, no miss; no enable pin constant | `make check-macro-enable` on `core_signoff_5` |
-| Idle standard-cell power, share of full load | at most 15% | 8.8% (4.82 of 54.82 mW) | `make check-power-ratio` on `core_signoff_4` |
-| 10% load standard-cell power, share of full load | at most 30% | 24.7% (13.52 of 54.82 mW) | `make check-power-ratio` on `core_signoff_4` |
-| Flat timing across both levels, SS and FF, both modes | no negative slack | on `core_signoff_4`: setup -70.9 ps and hold -52.7 ps (func), both at the core's own misses, which `core_signoff_5` closed; into the tiles +126.4 ps and +21.3 ps; not run on `core_signoff_5` | `make check-flat-timing`, open |
-| Clock arrival over all registers of both levels | not specified | 730 ps spread at SS, 453 ps at FF; tile clock pins within 8.8 ps of each other at SS | `make check-clock-levels` on `core_signoff_4` |
-| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.450% (VDD); core 1.49% (VSS), 1.26% (VDD); sign-off's `ir` passed on `core_signoff_5` | `tile_route_4`, `core_signoff_4` |
-| DRC, LVS, routing | clean | 0 router violations and DRC pass at both levels (the core's DRC on `core_signoff_4`; its run on `core_signoff_5` was cut off before DRC printed); LVS traced (ASAP7 has no deck), passed on `core_signoff_5` | sign-off |
-| Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656 (`rebuild_1`); core 16 chains of 1,823 to 1,825 and one of 90 (`core_signoff_4`) | `make check-scan` |
+| SLVT share | at most 28% of cells | 24.0% of the whole core (tile 24.5%, core 18.8%) | `make check-slvt` on `core_signoff_6` |
+| Flops behind clock gates | at least 90% | 98.2% (28,729 of 29,263) | `make check-gating` (placed) on `core_signoff_6` |
+| Macro enabled only when it reads or writes | every cycle | 12 runs, no miss; no enable pin constant | `make check-macro-enable` on `core_signoff_6` |
+| Idle standard-cell power, share of full load | at most 15% | 8.8% (4.82 of 54.72 mW) | `make check-power-ratio` on `core_signoff_6` |
+| 10% load standard-cell power, share of full load | at most 30% | 24.5% (13.42 of 54.72 mW) | `make check-power-ratio` on `core_signoff_6` |
+| Flat timing across both levels, SS and FF, both modes | no negative slack | setup +6.3 ps (SS), hold +2.5 ps (FF), both func | `make check-flat-timing` on `core_signoff_6` |
+| Clock arrival over all registers of both levels | not specified | 743 ps spread at SS, 486 ps at FF; tile clock pins within 13.6 ps of each other at SS | `make check-clock-levels` on `core_signoff_6` |
+| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.450% (VDD); core 1.49% (VSS), 1.26% (VDD) | `tile_route_4`, `core_signoff_6` |
+| DRC, LVS, routing | clean | 0 router violations and DRC pass at both levels; LVS traced (ASAP7 has no deck) | sign-off |
+| Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656; core 16 chains of 1,822 to 1,825 and one of 90 | `make check-scan` on `core_signoff_6` |
 | No control output unknown after reset | none | none | `make check-reset-x` |
 
 ### Power
@@ -81,22 +80,23 @@ Sign-off's power and drop are taken over the loaded ticks of each run
 
 At the core each tile counts with its own full-load figure and each SRAM
 with its Liberty and the specification's figure, so sign-off's core power
-barely moves between the runs (`runs/core_signoff_4.rst`):
+barely moves between the runs (`runs/core_signoff_6.rst`). These figures are
+estimates, since the SRAM models carry no power:
 
 | Run | Core power | VSS drop | VDD drop |
 |---|---|---|---|
 | `workload` (full load) | 99.3 mW | 1.49% | 1.26% |
-| `load10` | 98.0 mW | 1.49% | 1.25% |
-| `idle` | 97.6 mW | 1.49% | 1.25% |
+| `load10` | 97.9 mW | 1.49% | 1.25% |
+| `idle` | 97.5 mW | 1.49% | 1.25% |
 
 The shares of the targets come from `make check-power-ratio`, which runs the
 bench's three windows on the gate-level netlists of the core and all eight
-tiles and prices the standard cells alone at TT:
+tiles and prices the standard cells alone at TT (`core_signoff_6`):
 
 | Run | Standard cells | Share |
 |---|---|---|
-| `workload` (full load) | 54.82 mW | 100% |
-| `load10` | 13.52 mW | 24.7% |
+| `workload` (full load) | 54.72 mW | 100% |
+| `load10` | 13.42 mW | 24.5% |
 | `idle` | 4.82 mW | 8.8% |
 
 ## Closed and open
@@ -106,62 +106,55 @@ Closed:
   (`doc/plan.rst`), the integration notes and the review table.
 - The reference model, the full RTL, and the bench, whose twelve runs pass on
   the RTL and on both final netlists.
-- The tile: routed to GDS and signed off (SIGNOFF PASS, `runs/tile_route_4.rst`),
+- The tile: routed to GDS and passed its whole sign-off run (SIGNOFF PASS,
+  `runs/tile_route_4.rst`),
   with its drop at 0.450% and no slew miss. A clean rebuild on this machine
   at `f99850c` gave the same layout figure for figure, and its whole
   sign-off run passed again (`runs/rebuild_1.rst`).
 - The core: routed to GDS with eight tiles, a tile clock tree of its own and
-  the core's tree balanced against the tiles' insertion. Drop 1.49% (VSS) and
-  1.26% (VDD) on the dense grid (`core_signoff_4`), DRC, LVS and routing
-  clean, and the tile clock pins within 3.5 ps of each other at global route
-  (`core_signoff_5`).
-- Core setup, hold and port register skew: sign-off's `slack` and `clocks`
-  checks passed on the layout of `core_signoff_5`, after the readback gate
-  change (`56a9b02`), the tile channels closed on M2 and M3, and far
-  registers handled in the tree stage (`2b04d17`). That run was cut off
-  before its verdict, so these stand as checks passed, not as a signed-off
-  core.
-- The RTL comparison (`rtl`) and the equivalence check (`equiv`) pass at the
-  core. Synthesis had merged registers that always held the same value, and
-  the sequencer now holds each value once. The tiles' scan inputs are held
-  at 0 beside `scan_en` in the functional comparison, since no tile flop
-  takes them while `scan_en` is low.
+  the core's tree balanced against the tiles' insertion, and passed its
+  whole sign-off run (SIGNOFF PASS, `runs/core_signoff_6.rst`): setup +33.6 ps, hold +6.4 ps,
+  no slew pin over the limit, drop 1.49% (VSS) and 1.26% (VDD), DRC, LVS
+  and routing clean.
+- The project's own checks on the signed-off layouts: flat timing across
+  both levels, the clock levels, the power ratios, the SLVT share, clock
+  gating, macro enables, scan shift through every chain of both final
+  netlists, and the four-state reset simulation.
 - A metal-level ECO stage at the core (`scripts/eco_route.tcl`, after the
   flavour swaps of `scripts/eco.tcl` at both levels, and a last round of
   those swaps on the wires that its routing drew). It repairs slew, load,
   setup and hold on the extracted layout, legalizes only new and resized
   cells, and routes every net again along the guides. Its rounds and what
   each did to the misses are in `runs/core_signoff_3.rst` to
-  `runs/core_signoff_5.rst`.
-- Scan in the layout: two chains in each tile and seventeen at the core,
-  shifted in Icarus through every chain of the final netlists.
+  `runs/core_signoff_6.rst`.
+- The RTL comparison (`rtl`) and the equivalence check (`equiv`) pass at the
+  core. The tiles' scan inputs are held at 0 beside `scan_en` in the
+  functional comparison, since no tile flop takes them while `scan_en` is
+  low.
 - Hand-off views of both levels (GDS, LEF, Liberty and SPEF for each
   corner, netlist, SDC) are built by `make`.
 
-Open, each with a row in `signoff/pending` where sign-off or an own check
-measures it:
-- Core slew: 3 pins at SS up to 351.2 ps against 320 ps on `core_signoff_5`,
-  two crossbar row wires of 150 um driven by INVx2 and one 120 um crossing
-  from a BUFx2, drawn by the ECO's routing after its first round of swaps.
-  The last round of swaps (`f99850c`) is meant to close them; the core
-  rebuilt with it (`rebuild_1`) was routed clean by the flow, and its ECO
-  stage, views and sign-off have not run yet.
-- The core's whole sign-off run with a verdict, and the own checks that have
-  not run on `core_signoff_5`: flat timing (which failed on
-  `core_signoff_4` at the core's own two misses, since closed), the clock
-  levels, the power ratios and the core's scan check.
-- `make signoff` has not run end to end from a clean checkout. On this
-  machine the three detailed routings (the tile's, the core's and the core's
-  ECO routing) take longer than one working session: the tile's alone took
-  166 minutes against 63 before (`runs/rebuild_1.rst`). A `make` from a
-  clean clone of `fd806c9` had rebuilt both levels' final databases byte for
-  byte on the last machine, and `rebuild_1` reproduced the tile and the core
-  up to global routing figure for figure.
-- The bench's runs take about 42 s in sign-off on the last machine and 75 s
-  on this one, above sign-off's 40 s guide, because every AHB access crosses
-  a four-phase handshake.
+Open:
+- `make signoff` has not run as one invocation from a clean checkout. The
+  signed-off layouts come from an empty `build/` at `f99850c`, built by
+  `make tile-views`, `make core-views` and the sign-off runs over two
+  sessions, with the core resumed at its ECO stage after a stop of the
+  machine. On this machine the three detailed routings (the tile's, the
+  core's and the core's ECO routing) take about 166, 100 and 116 minutes,
+  longer together than one working session.
+- The bench's runs take 70 to 75 s in sign-off on this machine, above
+  sign-off's 40 s guide, because every AHB access crosses a four-phase
+  handshake. Sign-off notes it and passes.
+- One mutant survives at the core draw and two at the tile draw, and none
+  has a test that catches it yet (`runs/mutants_2.rst`). The core's
+  (`update_valid` stuck at 1 in tile 0) keeps the tile's root clock gate
+  open, so only power changes; the tile's change only a write to field 7,
+  which the slave refuses, and a reset branch that the sequencer makes
+  redundant.
 - The tile's hold repair put about 1,800 buffers on scan inputs against a
   20 ps margin.
+- Core hold at FF is +6.4 ps with the tiles' views and +2.5 ps flat, so the
+  margin that holds the flat result is small.
 
 ## Tools
 
@@ -196,8 +189,9 @@ Each stage is redone only when the content of its inputs changes, and
 `build/` may start empty. On this machine the tile takes about 3 hours to its
 views, 166 minutes of them in detailed routing, and the core reached global
 routing 27 minutes after the tile's views (`runs/rebuild_1.rst`). The core is
-routed twice, once in the flow and once in its ECO stage; each of those
-detailed routings took about 50 minutes on the last machine.
+routed twice, once in the flow (about 100 minutes) and once in its ECO stage
+(116 minutes), and its whole sign-off run took 45 minutes
+(`runs/core_signoff_6.rst`).
 Sign-off of one level, or some of its checks, into a folder of its own:
 
     signoff run signoff/nsc_tile.toml --only power,ir -D load_run=test=idle \
