@@ -107,8 +107,14 @@ Flat timing reads both netlists with each tile's own parasitics::
 
 The worst setup path flat is the one that sign-off reports worst, from the
 ``spike_out_ready`` port into ``spike_out/spike_out_data[6]``, at +6.3 ps
-flat against +33.6 ps in sign-off. It lies in the core's own logic, and the
-cause of the 27 ps between the two was not traced in this run. The shift runs list 48,817 unconstrained endpoints, with
+flat against +33.6 ps in sign-off. It lies in the core's own logic and
+starts at an input, whose delay the SDC references to the mean clock
+arrival of the design's registers. Flat, those registers include the
+tiles', whose clock arrives later (750.3 ps mean at SS over all registers,
+against 704.3 ps over the core's own in the clock levels check), so the
+reference and every input's arrival move later. That is the likely cause of
+the 27 ps; it was reasoned from the SDC and the arrivals, not confirmed on
+the flat path report. The shift runs list 48,817 unconstrained endpoints, with
 ``scan_en`` held at 1, and the script does not judge that count; sign-off's
 ``constrained`` check passed in both modes.
 

@@ -145,12 +145,13 @@ Open:
 - The bench's runs take 70 to 75 s in sign-off on this machine, above
   sign-off's 40 s guide, because every AHB access crosses a four-phase
   handshake. Sign-off notes it and passes.
-- One mutant survives at the core draw and two at the tile draw, and none
-  has a test that catches it yet (`runs/mutants_2.rst`). The core's
-  (`update_valid` stuck at 1 in tile 0) keeps the tile's root clock gate
-  open, so only power changes; the tile's change only a write to field 7,
-  which the slave refuses, and a reset branch that the sequencer makes
-  redundant.
+- One mutant survives at the core draw and two at the tile draw
+  (`runs/mutants_2.rst`), and no test catches them. None changes what the
+  core's ports show: the core's (`update_valid` stuck at 1 in tile 0) keeps
+  the tile's root clock gate open, so only power changes, and the tile's
+  change only a write to field 7, which the slave refuses, and a reset
+  branch that the sequencer makes redundant. The bench, which sees only the
+  ports, can't catch them.
 - The tile's hold repair put about 1,800 buffers on scan inputs against a
   20 ps margin.
 - Core hold at FF is +6.4 ps with the tiles' views and +2.5 ps flat, so the
@@ -174,9 +175,8 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` at both l
 beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
-both levels, and the four-state reset simulation. It took about 17 minutes from a
-clean clone of `656eb40` with an empty HOME on this machine's 15 cores, beside
-the core's flow.
+both levels, and the four-state reset simulation. It took about 24 minutes from a
+clean clone of `bb6a267` with an empty HOME on this machine's 15 cores.
 
 Everything else runs outside CI:
 
