@@ -175,7 +175,7 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` at both l
 beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
-both levels, and the four-state reset simulation. It took about 24 minutes from a
+both levels, and the four-state reset simulation. It took about 17 minutes from a
 clean clone of `bb6a267` with an empty HOME on this machine's 15 cores.
 
 Everything else runs outside CI:
