@@ -45,7 +45,7 @@ row of the core's slew removed. ``drc`` ran the deck on 302 of the die's
 1,508 windows, as sign-off samples them. A second draw of 302 windows
 (``--only drc --seed 2``, 47 minutes) passed too, with 433,407 markers in
 the 19 rules that stock blocks also break, which sign-off does not judge.
-The two draws may overlap, and about 900 windows were in neither.
+The two draws may overlap, so at least 904 windows were in neither.
 
 ==========================  ====================  ===========================
 Figure                      core_signoff_5        core_signoff_6
