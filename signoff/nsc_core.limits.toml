@@ -77,3 +77,8 @@ max = 300
 [[goal]]
 figure = "bench_synaptic_updates_per_cycle"
 min = 256
+
+# Outline at RTL freeze: 511.488 x 287.28 um, eight tiles in one row between the two spines
+[[goal]]
+figure = "die_area_um2"
+max = 146941

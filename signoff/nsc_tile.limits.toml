@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at RTL freeze: 55.188 x 108.0 um, the 1:2 tile that 58% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 5961
