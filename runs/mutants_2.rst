@@ -108,3 +108,130 @@ Open
   downward.
 - The planted faults of ``signoff/nsc_core.toml`` still fail as they
   should: sign-off's ``faults`` check passed 7 of 7 with this bench.
+
+Tile bench and the root gate
+----------------------------
+
+The survivors of the signed-off draws (core 100, tile 15 and 104) change
+nothing that the core's ports show, and the core's bench sees only those
+ports. Sign-off does not let it reach inside the design, and it already
+has the twelve runs allowed, so it can't watch a tile's root clock gate.
+The tile now has a bench of its own, ``tb/nsc_tile_tb.sv``, declared as
+an ``[[extra_bench]]`` of ``signoff/nsc_tile.toml`` with one run,
+``test=root_gate``. It drives ``nsc_tile`` at its own ports, where it can
+send what the core never sends, and checks every answer against a model of
+the 32 neurons.
+
+The gate must stay open while an operation, fired neuron, output or credit
+is outstanding (Gayal-NSC interface, Tile port), and its enable is ORed
+with the reset (Gayal-NSC implementation plan, Reset). The bench takes the
+converse as its rule. The gate must be closed in every cycle that meets all
+of these conditions:
+
+- ``rst``, ``south_wake`` and ``north_fire_ready`` were low in the cycle
+  before, since every input is registered at the tile's edge.
+- No operation was taken in the four cycles before, the interface's bound
+  from a row at the port to its membrane update.
+- Every fired neuron has been sent and all three credits are back.
+- ``north_fire_valid``, ``north_read_valid`` and ``north_busy`` are low.
+
+The gate is not a port, so the bench looks at it through one. In every
+such cycle it offers a READ with ``south_wake`` low, which the tile port
+rules never let a driver send. A closed gate never registers it, and an
+answer two cycles later fails the assertion ``root_gate_closed``. The run
+probes 67 idle cycles, after each reset, each readback and each drain of
+fired neurons.
+
+Two more cases lie outside what the core sends:
+
+- A WRITE is offered in every cycle of a reset and in the cycle after
+  ``rst`` falls. The tile registers ``rst`` at its edge like every other
+  input, so it is still in reset in that cycle and must refuse the WRITE.
+  The next cycle is idle and is probed.
+- Every neuron gets a WRITE to field 6 (MEMBRANE, read only) and to field 7
+  (reserved, carrying the complement of WEIGHT3), and all seven fields are
+  then read back. The slave ignores writes to read-only registers and gives
+  a reserved address no effect. The tile port carries the field numbers of
+  ``NEURON``, so we hold it to the same rule.
+
+The rest of the run loads and reads back every field, runs four ticks of
+rows and sweeps, returns credits at random and then holds them until both
+fired vectors are full, and resets the tile with credits and fired neurons
+out. It simulates 1.25 us in 0.02 s.
+
+Results
+~~~~~~~
+
+The tile's draw was run again with ``--only coverage,mutants`` on three
+cores. It is the draw of the signed-off run, since no RTL changed.
+
+========================  ==========  ======================================
+Item                      Before      With the tile bench
+========================  ==========  ======================================
+Tile mutant 15            survived    caught, ``nsc_tile_tb.test=root_gate``
+Tile mutant 104           survived    caught, ``nsc_tile_tb.test=root_gate``
+Tile, all                 29 of 30    30 of 30
+Tile, control             19 of 20    20 of 20
+Tile coverage, lines      99.2%       100% (126 of 126)
+Tile coverage, branches   97.6%       100% (41 of 41)
+========================  ==========  ======================================
+
+The core's bench alone still gives 96.7% and 95.0%, which is what binds at
+a release. From the draw's records and the runs' logs::
+
+  15,all,caught,nsc_tile_tb.test=root_gate,"rtl/nsc_neuron.sv:30: g_neuron[0].neuron.field[2] stuck at 0 ...
+  104,control,caught,nsc_tile_tb.test=root_gate,"rtl/nsc_tile.sv:92: tile_reset stuck at 0 as the condition ...
+  15:  BENCH FAIL root_gate: READ returned 000000c7, expected ffffff38 (cycle 615, 559000 ps)
+  104: BENCH FAIL root_gate: root clock gate open in cycle 11: no operation, no fired neuron
+       and every credit back (cycle 13, 11000 ps)
+
+Mutant 15 writes the field 7 value into WEIGHT3 of neuron 15, and the
+readback shows it. Mutant 104 lets the refused WRITE set ``port_write``,
+which holds the root gate open in the first idle cycle after reset, so the
+probe of that cycle is answered.
+
+The core's survivor 100 (``update_valid`` stuck at 1 in tile 0) is not
+counted by this bench. The core's draw runs only the core's benches, and an
+extra bench there must have ``nsc_core`` as its top. To see the assertion
+act on that change, ``update_valid`` was held at 1 in a copy of the RTL,
+and the tile bench was built against it with sign-off's Verilator options.
+It fails at the first probe after reset, with a start of zeros and with a
+start of all ones::
+
+  BENCH FAIL root_gate: root clock gate open in cycle 11: no operation, no fired neuron
+  and every credit back (cycle 13, 11000 ps)
+
+The planted fault ``credit_gate``, tried the same way, ends in
+``BENCH FAIL root_gate: 28 fired neurons and 0 credits still out after 600
+cycles``.
+
+Bench time
+~~~~~~~~~~
+
+The core's bench did not change. Times are wall clock on a shared machine,
+and the tile's checks ran on three cores, so the two sides of the table are
+not strictly comparable.
+
+==================================  ==============  ======================
+Item                                Before          After
+==================================  ==============  ======================
+Core's twelve runs, ``bench``       70 s            75 s
+Tile bench, ``test=root_gate``      none            0.02 s (1.25 us)
+Tile ``coverage`` check             126 s           165 s
+Tile ``mutants`` check              765 s           692 s
+==================================  ==============  ======================
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+- Core survivor 100 stands, and the core's control draw stays at 19 of 20.
+  The core's draw was not run again, since its RTL and bench are unchanged.
+- Extra benches do not count at a release, and ``gatesim`` does not run
+  them, so the tile bench has run on the RTL alone.
+- The rule allows the interface's four cycles after every operation, and
+  the tile closes its gate sooner after a READ or WRITE. A gate that stayed
+  open up to three cycles too long after one of them would pass.
+- A READ of field 7 is not checked, because the interface gives it no
+  value.
+- Only ``coverage`` and ``mutants`` of the tile and ``bench`` of the core
+  were run. The core's ``bench`` passed its twelve runs (16 of 16 items).

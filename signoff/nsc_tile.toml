@@ -62,6 +62,13 @@ output_pct = [0.0, 30.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# The tile's own bench drives its ports where the core never does: operations offered during reset, writes to
+# fields 6 and 7, and a READ with south_wake low in every cycle where the root gate must be closed.
+[[extra_bench]]
+top = "nsc_tile_tb"
+files = ["tb/nsc_tile_tb.sv"]
+plusargs = ["+test=root_gate"]
+
 # A credit returned while the root gate is closed is lost: the bench must see the hang.
 [[fault]]
 patch = "tests/faults/credit_gate.patch"
