@@ -1,6 +1,7 @@
 #!/bin/bash
 # Flat timing of nsc_core with each tile as gates: scripts/flat_timing.sh CORE_SIGNOFF_DIR TILE_SIGNOFF_DIR OUT_DIR
-# Each signoff folder holds layout/final.v and parasitics/CORNER.spef.
+# Each signoff folder holds layout/final.v and parasitics/CORNER.spef, and the core's also the
+# mended libraries and timing/MODE/CORNER/sta.tsv of sign-off's own run.
 CORE=$1
 TILE=$2
 OUT=$3
@@ -12,7 +13,8 @@ if [ $# -ne 3 ]; then
   echo "FLAT_TIMING FAIL usage: flat_timing.sh CORE_DIR TILE_DIR OUT_DIR"
   exit 1
 fi
-for file in $CORE/layout/final.v $TILE/layout/final.v $CORE/parasitics/{SS,FF}.spef $TILE/parasitics/{SS,FF}.spef; do
+for file in $CORE/layout/final.v $TILE/layout/final.v $CORE/parasitics/{SS,FF}.spef $TILE/parasitics/{SS,FF}.spef \
+            $CORE/timing/{func,shift}/{SS,FF}/sta.tsv; do
   if [ ! -s $file ]; then
     echo "FLAT_TIMING FAIL $file is missing"
     exit 1
@@ -28,7 +30,7 @@ session() {
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=constraints/nsc_core_$mode.sdc \
     FLAT_CORE_NETLIST=$CORE/layout/final.v FLAT_TILE_NETLIST=$TILE/layout/final.v \
     FLAT_CORE_SPEF=$CORE/parasitics/$corner.spef FLAT_TILE_SPEF=$TILE/parasitics/$corner.spef \
-    FLAT_REPORT=$OUT/${mode}_$corner.rpt \
+    FLAT_SIGNOFF_FACTS=$CORE/timing/$mode/$corner/sta.tsv FLAT_REPORT=$OUT/${mode}_$corner.rpt \
     timeout $SESSION_SECONDS sta -no_init -threads 1 -exit scripts/flat_timing.tcl > $OUT/${mode}_$corner.log 2>&1
 }
 
@@ -65,6 +67,10 @@ for mode in func shift; do
       echo "failed: $mode $corner has $unannotated loaded drivers with no parasitics"
       failed=1
     fi
+    if ! grep -q "^FLAT $mode $corner references " $log || grep -q "^FLAT $mode $corner reference_mismatch " $log; then
+      echo "failed: the $mode $corner port budgets do not count from sign-off's registers: $(grep -m1 "^FLAT $mode $corner reference_mismatch " $log | cut -d' ' -f5-)"
+      failed=1
+    fi
     checks="hold"
     [ $corner = SS ] && checks="setup hold"
     for check in $checks; do
@@ -85,7 +91,19 @@ for mode in func shift; do
         worst_hold=$(printf "%s\n%s\n" "$worst_hold" "$6 ps ($mode, $corner)" | awk 'NF' | sort -g | head -1)
       fi
     done
-    grep "unconstrained_endpoints" $log | awk -v tag="$mode $corner" '{print tag ": " $5 " unconstrained endpoints"}'
+    slew=$(awk '$4 == "slew_violations" {print $5}' $log)
+    echo "$mode $corner: ${slew:-no count of} pins over the slew limit, worst $(awk '$4 == "slew_violations" {print $7, $8, $9}' $log)"
+    if [ "$slew" != 0 ]; then
+      echo "failed: $mode $corner has ${slew:-an unread count of} pins over the slew limit"
+      failed=1
+    fi
+    grep "^FLAT $mode $corner unconstrained_class " $log | cut -d' ' -f5- | sed "s/^/$mode $corner unconstrained: /"
+    unconstrained=$(awk '$4 == "unconstrained_endpoints" {print $5}' $log)
+    echo "$mode $corner: ${unconstrained:-no count of} unconstrained endpoints"
+    if [ "$unconstrained" != 0 ]; then
+      echo "failed: $mode $corner has ${unconstrained:-an unread count of} unconstrained endpoints"
+      failed=1
+    fi
   done
 done
 

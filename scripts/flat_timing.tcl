@@ -1,5 +1,25 @@
 source [file dirname [info script]]/flat_design.tcl
 
+# PORT BUDGETS
+# Input and output delays must count from the register that sign-off chose for this mode and
+# corner, or the flat run judges other port budgets than the signed-off ones.
+set facts $::env(FLAT_SIGNOFF_FACTS)
+if {![file isfile $facts]} { flat_error "sign-off's timing facts $facts are missing" }
+set signoff_references {}
+set stream [open $facts]
+while {[gets $stream line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "nearest"} { lappend signoff_references [lindex $fields 1] }
+}
+close $stream
+if {![llength $signoff_references]} { flat_error "$facts names no reference register" }
+set flat_references [lsort [array names ::clock_arrival::chosen]]
+set signoff_references [lsort $signoff_references]
+puts "FLAT $mode $corner references [join $flat_references { }]"
+if {$flat_references ne $signoff_references} {
+  puts "FLAT $mode $corner reference_mismatch flat {$flat_references} sign-off {$signoff_references}"
+}
+
 # ANNOTATION
 # Dummy clock loads and unused inputs drive no load, so only drivers with loads must be annotated.
 sta::redirect_string_begin
@@ -68,10 +88,59 @@ foreach side $checks {
 }
 
 # UNCHECKED ENDPOINTS
+# Every endpoint is timed in both modes, so none is excused. Any that check_setup lists is counted
+# by its class (port, or level and pin name, with the SRAM's name for a macro pin) and fails the run.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unchecked [sta::redirect_string_end]
 set unconstrained 0
-regexp {Warning: There (?:is|are) (\d+) unconstrained endpoints?} $unchecked -> unconstrained
+set listed {}
+foreach line [split $unchecked "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.?$} $line -> unconstrained]} continue
+  if {[regexp {^  (\S+)$} $line -> name]} { lappend listed $name; continue }
+  flat_error "check_setup printed a line that can't be read: $line"
+}
+if {[llength $listed] != $unconstrained} {
+  flat_error "check_setup counts $unconstrained unconstrained endpoints and lists [llength $listed]"
+}
+set classes {}
+foreach name $listed {
+  if {[llength [get_ports -quiet $name]]} {
+    set class "port"
+  } else {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { flat_error "unconstrained endpoint $name can't be found" }
+    set cell [get_cells -of_objects $pin]
+    set level [expr {[regexp {^([^/]+)/} [get_full_name $cell] -> top] && $top in $tile_names ? "tile" : "core"}]
+    set reference [get_property $cell ref_name]
+    if {$reference in $macro_names} {
+      set class "$level $reference pin [regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}]"
+    } else {
+      set class "$level pin [get_property $pin lib_pin_name]"
+    }
+  }
+  dict lappend classes $class $name
+}
+dict for {class names} $classes {
+  puts "FLAT $mode $corner unconstrained_class [llength $names] $class, such as [lindex $names 0]"
+}
 puts "FLAT $mode $corner unconstrained_endpoints $unconstrained"
+
+# SLEW
+# Sign-off reads each tile as its view, which has no slew limit on its inputs, so a long net into a
+# tile is seen here only, at the cells behind the tile's pins. Every pin is held to 320 ps.
+set_max_transition 320 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_pins 0
+set worst_slew none
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+    incr slew_pins
+    if {$worst_slew eq "none" || $slew > [lindex $worst_slew 0]} { set worst_slew [list $slew $pin] }
+  }
+}
+puts "FLAT $mode $corner slew_violations $slew_pins worst [join $worst_slew { at }]"
 puts "FLAT $mode $corner done"
