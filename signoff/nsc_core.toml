@@ -2,11 +2,16 @@ include = ["signoff/nsc_core.limits.toml", "signoff/nsc_core_bumps.toml"]
 design = "design.json"
 
 # The run and window of power and drop. -D load_run=test=idle -D load_start=idle_start_ns
-# -D load_end=idle_end_ns gives the idle run, and the load10 names the 10% run.
+# -D load_end=idle_end_ns gives the idle run, and the load10 names the 10% run. Each tile counts
+# with the power of the tile's run named by tile_report, so the idle and 10% runs also pass the
+# report of the tile's run of the same window. That tile run must include lvs. Sign-off takes a
+# tile's power only from a run that has read the tile's GDS, and otherwise counts the tiles at
+# 0 mW with no more than a note.
 [vars]
 load_run = "test=workload"
 load_start = "workload_start_ns"
 load_end = "workload_end_ns"
+tile_report = "build/signoff/nsc_tile/report.json"
 
 [files]
 synth = "build/nsc_core/results/asap7/nsc_core/base/1_2_yosys.v"
@@ -44,6 +49,7 @@ name = "nsc_tile"
 lef = "build/nsc_tile/views/nsc_tile.lef"
 gds = "build/nsc_tile/results/asap7/nsc_tile/base/6_final.gds"
 lib = { slow = "build/nsc_tile/views/nsc_tile_slow.lib", typical = "build/nsc_tile/views/nsc_tile_typical.lib", fast = "build/nsc_tile/views/nsc_tile_fast.lib" }
+report = "$tile_report"
 
 # Scan chains are stitched in the layout through the tiles, so the RTL's chain 16 output is tied
 # low and its input unread. The tiles' scan inputs come from the core's ports in the RTL and from
