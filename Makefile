@@ -1,19 +1,48 @@
 # DEFAULT
 # Every result is rebuilt from committed files; build/ may start empty. The hand-off views of each
 # level (GDS, LEF, Liberty and SPEF for each corner, netlist and SDC) land in build/LEVEL/views.
-.PHONY: all test check-reset-x check-gating check-scan signoff signoff-tile signoff-core
+.PHONY: all test check-reset-x check-gating check-scan signoff signoff-tile signoff-core signoff-own
 all: tile-views core-views
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each, the tile first since the
-# core's levels check reads its verdict, and then the project's own checks.
-signoff: signoff-tile signoff-core check-own check-scan check-reset-x check-gating
+# Both levels from a clean checkout to GDS, the sign-off command on each and the project's own
+# checks. Whatever does not wait on another runs beside it: the tile's sign-off beside the core's
+# flow, the scan flushes beside the sign-off runs, and the own checks beside each other. The core's
+# sign-off waits for the tile's, since its levels check reads that verdict.
+SIGNOFF_JOBS := 5
+signoff:
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-tile signoff-core signoff-own signoff-load power-table \
+	  check-scan check-reset-x check-gating
 
 signoff-tile: tile-views
 	signoff run signoff/nsc_tile.toml
 
 signoff-core: core-views signoff-tile
 	signoff run signoff/nsc_core.toml
+
+signoff-own: signoff-core
+	$(MAKE) --no-print-directory -k check-slvt check-macro-enable check-flat-timing check-clock-levels check-power-ratio
+
+# Power and drop of each level at idle and at 10% load, each run in a folder of its own. The tile's
+# runs include lvs, since the core takes a tile's power only from a run that has read the tile's GDS,
+# and each core run takes its tiles' power from the tile's run of the same window.
+LOAD_RUNS := idle load10
+TILE_LOAD_SIGNOFF := $(LOAD_RUNS:%=signoff-tile-%)
+CORE_LOAD_SIGNOFF := $(LOAD_RUNS:%=signoff-core-%)
+.PHONY: signoff-load power-table $(TILE_LOAD_SIGNOFF) $(CORE_LOAD_SIGNOFF)
+signoff-load: $(TILE_LOAD_SIGNOFF) $(CORE_LOAD_SIGNOFF)
+
+$(TILE_LOAD_SIGNOFF): signoff-tile-%: tile-views
+	signoff run signoff/nsc_tile.toml --only power,ir,lvs -D load_run=test=$* -D load_start=$*_start_ns \
+	  -D load_end=$*_end_ns --out build/signoff_tile_$*
+
+$(CORE_LOAD_SIGNOFF): signoff-core-%: core-views signoff-tile-%
+	signoff run signoff/nsc_core.toml --only power,ir -D load_run=test=$* -D load_start=$*_start_ns \
+	  -D load_end=$*_end_ns -D tile_report=build/signoff_tile_$*/report.json --out build/signoff_core_$*
+
+# Power and drop of the six runs against the power ratios and the drop limit
+power-table: signoff-tile signoff-core $(CORE_LOAD_SIGNOFF)
+	python3 scripts/power_table.py --out build/checks/power_table.rst
 
 # TESTS
 # What CI runs: sign-off of function at both levels (lock, design, bench, mutants) beside the
@@ -53,7 +82,11 @@ FLOW_BUILD := build/flow
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 has no
 # scan twin, so synthesis must not use it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+# Detailed routing gives the same layout again only at the same thread count, so it is pinned. The
+# flow takes fourteen of the machine's fifteen cores, since little runs beside it while it routes.
+# Its own steps run one at a time (-j1), since its do- targets name no order among themselves.
+FLOW_THREADS := 14
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 STD_LEFS := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef'
 
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/nsc_tile/config.mk
@@ -100,7 +133,7 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/synth.sha,$$(TILE_RTL) $(TILE_SDC) $(
 $(eval $(call content_stamp,$(TILE_STAMPS)/floorplan.sha,$(TILE_RESULTS)/1_2_yosys.v $(TILE_SDC) $(TILE_CONFIG) scripts/floorplan.py scripts/scan_replace.tcl flow/nsc_tile/pdn.tcl,$(TILE_STAMPS)/synth.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/place.sha,$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc build/nsc_tile/floorplan/pins.tcl $(TILE_CONFIG),$(TILE_STAMPS)/floorplan.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC) $(TILE_CONFIG) $(TILE_CTS_HOOKS),$(TILE_STAMPS)/place.done))
-$(eval $(call content_stamp,$(TILE_STAMPS)/grt.sha,$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc flow/nsc_tile/post_global_route.tcl,$(TILE_STAMPS)/cts.done))
+$(eval $(call content_stamp,$(TILE_STAMPS)/grt.sha,$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc flow/nsc_tile/pre_global_route.tcl flow/nsc_tile/post_global_route.tcl,$(TILE_STAMPS)/cts.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/route.sha,$(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc,$(TILE_STAMPS)/grt.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/eco.sha,$(TILE_RESULTS)/5_3_fillcell.odb $(TILE_RESULTS)/5_route.sdc $(TILE_SDC) $(ECO_SCRIPTS),$(TILE_STAMPS)/route.done))
 $(eval $(call content_stamp,$(TILE_STAMPS)/final.sha,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc,$(TILE_STAMPS)/eco.done))

@@ -33,6 +33,25 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# INPUT SLEW LIMIT
+# The model gives the inputs no slew limit, so neither repair nor timing at the core saw the long
+# nets into the tiles, up to 791 ps at SS. Every input takes the 320 ps that the tile's own cells
+# are held to.
+set lib_path $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set lib_file [open $lib_path]
+set text [read $lib_file]
+close $lib_file
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+  error "$lib_path is not in ps"
+}
+set inputs [regsub -all {\n(\s*)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : 320;" text]
+if {$inputs == 0} {
+  error "$lib_path has no input pin"
+}
+set lib_file [open $lib_path w]
+puts -nonewline $lib_file $text
+close $lib_file
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }

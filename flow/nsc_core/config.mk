@@ -98,3 +98,9 @@ export POST_GLOBAL_ROUTE_TCL = $(NSC_ROOT)/flow/nsc_core/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(NSC_ROOT)/flow/nsc_core/pre_final_report.tcl
 export ADDITIONAL_GDS = $(NSC_ROOT)/build/nsc_tile/results/asap7/nsc_tile/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# FINAL REPORT
+# Sign-off measures the drop from the bumps on its own extraction, so the flow's own analysis of
+# the grid, which fed nothing else and took most of the final report's time, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

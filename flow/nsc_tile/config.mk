@@ -63,4 +63,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(NSC_ROOT)/flow/nsc_tile/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NSC_ROOT)/flow/nsc_tile/post_global_route.tcl
+
+# FINAL REPORT
+# Sign-off measures the drop from the bumps on its own extraction, so the flow's own analysis of
+# the grid, which fed nothing else and took most of the final report's time, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

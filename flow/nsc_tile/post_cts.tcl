@@ -12,7 +12,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Scan shift paths from flop to flop keep 15 ps of hold margin, against the flow's 20 ps elsewhere.
+# At 20 ps they took 1,773 buffers, one on nearly every scan input, and the tile's detailed routing
+# ran for 166 minutes. Placed and unbuffered, 1,269 of those inputs had 15 to 20 ps of slack.
+set scan_inputs [get_pins -hierarchical */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing_helper
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
