@@ -208,7 +208,7 @@ RUN ?= 1
 PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fake*.lef $(TILE_VIEWS)/nsc_tile.lef
 define layout_picture
 	echo "read_db $(1); write_def $(2).def" | openroad -no_init -exit
-	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(PICTURE_LEFS)" \
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(PICTURE_LEFS)" $(6) \
 	  PICTURE_DEF=$(2).def PICTURE_PNG=$(3) PICTURE_WIDTH=$(4) PICTURE_HEIGHT=$(5) klayout -zz -r scripts/layout_picture.py
 	test -s $(3)
 endef
@@ -225,6 +225,14 @@ core-picture: core-place
 
 core-route-picture: core-final
 	$(call layout_picture,$(CORE_RESULTS)/6_final.odb,$(CORE_STAMPS)/6_final,runs/core_route_$(RUN).png,800,450)
+
+# Floorplan pictures: tiles, macros, channels and pin sides, without the mesh above M6
+.PHONY: tile-floorplan-picture core-floorplan-picture
+tile-floorplan-picture: tile-final
+	$(call layout_picture,$(TILE_RESULTS)/6_final.odb,$(TILE_STAMPS)/6_floorplan,runs/tile_floorplan_$(RUN).png,400,800,PICTURE_STYLE=floorplan PICTURE_LAYERS="M5 M6")
+
+core-floorplan-picture: core-final
+	$(call layout_picture,$(CORE_RESULTS)/6_final.odb,$(CORE_STAMPS)/6_floorplan,runs/core_floorplan_$(RUN).png,800,450,PICTURE_STYLE=floorplan)
 
 # Core
 .PHONY: core-cts core-grt core-route core-eco core-final core-views

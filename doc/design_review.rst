@@ -7,11 +7,13 @@ mode changes, and by recomputing its budgets. Every finding below comes with
 its failing case, and the plan was fixed for each. A second review of the
 fixed plan found six more cases, and each is fixed in Gayal-NSC interface.
 
-The last column names the run that covers each case. Every bench run named
-there passes on the RTL of commit ``c71d2af`` with the bench of ``962b602``;
-a case whose check has not run yet says so. For each case of the second
+The last column names the run or test that covers each case. Every bench
+run named there passes in sign-off's ``bench`` and ``gatesim`` checks, on
+the RTL and on the final netlist, in the signed-off runs ``core_signoff_6``
+at the core and ``tile_route_4`` at the tile. For each case of the second
 review a patch in ``tests/faults/`` plants the failure in a copy of the
-design, and the bench fails on every one of them.
+design, and sign-off's ``faults`` check of ``core_signoff_6`` saw the bench
+fail on every one of them.
 
 Plan review
 -----------
@@ -49,7 +51,11 @@ Plan review
        root gate included. The minimum reset length covers the
        synchronizer, the tile reset register, the gate latch and one gated
        edge.
-     - bench run resets, passes; the four-state reset simulation is not written yet
+     - bench run resets, passes; the four-state reset simulation
+       (``make check-reset-x``, ``scripts/check_reset_x.sh``) finds no
+       control output unknown after reset on the RTL. It runs in CI and
+       with the own checks of core_signoff_6, and the planted fault
+       ``spike_out_valid_reset`` fails it
    * - 3
      - ``north_fire`` uses valid/ready with a registered ready. The tile
        sees ready a cycle late, so a tile that requests alone has its index
@@ -115,7 +121,9 @@ Plan review
        470 x 260 um. The floorplan script derives tile size, outline and
        bump map from the synthesized area.
      - run tile_place_1: 3,256.7 um2 of cells after the scan swap, a die of
-       55.188 x 108.000 um, 57% utilization after placement
+       55.188 x 108.000 um, 57% utilization after placement; run
+       tile_route_4: 3,543 um2 of cells in that die after the tree, repair
+       and routing (64%)
 
 Second review
 -------------
@@ -135,7 +143,9 @@ Second review
      - medium-high
      - The root gate stays open while any credit is out, as well as while
        an operation, fired neuron or output is outstanding.
-     - bench run fire_credit, passes; fault ``credit_gate`` fails it
+     - bench run fire_credit, passes; fault ``credit_gate`` fails it, and
+       fails the tile's own bench run root_gate (Mutants, run 4, Tile bench
+       and the root gate)
    * - 2
      - With ticks back to back there is no gap between ticks, so an AHB
        access to the crossbar, the types or the neurons can wait forever
@@ -183,16 +193,97 @@ Second review
 Checked without a fault
 -----------------------
 
-The reviews also recomputed these and found them sound. They are design
-estimates, and the runs above will measure them.
+The reviews also recomputed these and found them sound. The runs have
+since measured most of them.
 
-- Latencies of 7 cycles from slot read to membrane (limit 8) and 3 from the
-  south port (limit 4), and a full tick of 295 cycles (limit 300).
+- A full tick of 295 cycles (limit 300), measured by the bench's workload
+  run in ``core_signoff_6``. The latencies of 7 cycles from slot read to
+  membrane (limit 8) and 3 from the south port (limit 4) are not measured
+  on their own and show only through that figure.
 - The crossbar read path at about 310 ps of 882 ps (an estimate from the
   macro's typical model), the row wire to the farthest tile at about
-  400 ps and the walk loop at about 690 ps. The tightest path is the
-  sweep's add, compare and load at about 800 ps with RVT cells.
-- The port budgets, the IR split of 0.6% for the tile and 1.8% for the core
-  (2.4% at the workload's power), and a gated share of about 97%.
-- A fire drain of at most 256 cycles a tick with two fired vectors, and scan
-  shift with every gate's test enable on ``scan_en``.
+  400 ps, the walk loop at about 690 ps and the sweep's add, compare and
+  load at about 800 ps. Sign-off's ``slack`` check closes every one of
+  them at SS, and none is the worst path of its level, which is a port
+  path at both (+33.6 ps in ``core_signoff_6``, +18.3 ps in
+  ``tile_route_4``).
+- The port budgets, checked by sign-off's ``slack`` check at both levels
+  and by ``make check-flat-timing`` across them.
+- The IR split of 0.6% for the tile and 1.8% for the core (2.4% at the
+  workload's power), against a drop of 0.450% in ``tile_route_4`` and
+  1.49% in ``core_signoff_6``.
+- A gated share of about 97%, against 98.2% from ``make check-gating`` on
+  ``core_signoff_6``.
+- A fire drain of at most 256 cycles a tick with two fired vectors, run by
+  the bench's workload and backpressure runs, and scan shift with every
+  gate's test enable on ``scan_en``, run through every chain of both final
+  netlists by ``make check-scan`` on ``core_signoff_6``.
+
+Review of the signed-off layouts
+--------------------------------
+
+A review of what has landed, on the signed-off layouts of
+``core_signoff_6`` and ``tile_route_4``, found four more cases. Each is
+answered below with the run or test that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 40 26
+
+   * - Row
+     - Finding
+     - Cause and answer
+     - Covered by
+   * - 1
+     - Flat and hierarchical setup disagreed on the path from
+       ``spike_out_ready`` into ``spike_out/spike_out_data[6]``: +6.3 ps
+       flat against +33.6 ps in sign-off (``core_signoff_6``).
+     - The port delays count from the register nearest the mean clock
+       arrival. The flat script took that mean over 29,179 registers, the
+       tiles' included, and so picked a tile register clocked 27.4 ps
+       later. Sign-off takes it over the core's own 2,669 registers, since
+       the tiles and SRAMs are macros there. Sign-off's figure is right.
+       The flat script now leaves the tiles' and SRAMs' clock pins out of
+       the mean, fails if its reference differs from sign-off's, and gives
+       +33.6 ps on that path.
+     - ``make check-flat-timing`` on ``core_signoff_6``
+   * - 2
+     - Flat timing in ``shift`` listed 48,817 unconstrained endpoints (tile
+       scan inputs 26,484, tile data inputs 19,832, core scan inputs 2,245,
+       the crossbar SRAM's ``wd_in`` 256) and did not judge them.
+     - The kit's Liberty of the clock gate disables the rising arc once
+       ``scan_en`` holds the gate open, so no gated register saw a clock
+       edge in ``shift``. Sign-off mends this in its own copies of the
+       sequential libraries, and its ``constrained`` check passed in both
+       modes. The flat script now reads those mended copies and fails on any
+       unconstrained endpoint. It finds 0 in both modes, and was seen to
+       fail with 65 on a scratch SDC without port delays.
+     - ``make check-flat-timing`` on ``core_signoff_6``
+   * - 3
+     - Three mutants survived the signed-off draws because they change
+       nothing at the core's ports: core mutant 100 (``update_valid`` stuck
+       at 1 in tile 0, which holds the root clock gate open), tile mutant
+       15 (a write to field 7 reaches WEIGHT3 of neuron 15) and tile mutant
+       104 (the tile reset dropped from ``port_write``).
+     - The tile has a bench of its own that drives it at its own ports,
+       where it can send what the core never sends, and asserts that the
+       root gate is closed in every cycle where nothing is outstanding. It
+       catches tile mutants 15 and 104 (the tile draw now 30 of 30 and 20
+       of 20) and ``update_valid`` held at 1 in a patched copy. Core mutant
+       100 still survives the core draw, because the core's bench may only
+       see the core's ports.
+     - tile bench run root_gate (Mutants, run 4, Tile bench and the root
+       gate); core mutant 100 open
+   * - 4
+     - Core hold at FF is small in both analyses. Sign-off gives +6.4 ps
+       from ``fire_arbiter/g_buffer[7].g_entry[0].stored[6]`` to
+       ``g_entry[1].stored[2]/SI``, and flat timing +2.5 ps from
+       ``g_tile[3].tile/north_fire_neuron[4]`` to
+       ``fire_arbiter/g_buffer[3].g_entry[1].stored[4]/D``.
+     - Both are limited by clock skew. In sign-off the capture clock is
+       48.8 ps late after CRPR, and the path already holds three hold
+       buffers. Flat, the tile register's clock is 45.4 ps early after CRPR
+       at FF, because the two levels' trees are balanced at SS (Gayal-NSC
+       implementation plan, Clock trees). Both pass, with little margin.
+     - sign-off's ``slack`` check at FF on ``core_signoff_6``; ``make
+       check-flat-timing``

@@ -394,30 +394,30 @@ Tile port
 Each ``nsc_tile`` holds 32 neurons. Every input and output is registered
 inside the tile at its edge. The south port carries one operation a cycle:
 
-=================  =====  ======  ==============================================
-Port               Dir    Width   Meaning
-=================  =====  ======  ==============================================
-``core_clk``       in     1       core clock
-``rst``            in     1       synchronous reset, active high, registered
-                                  in the core
-``scan_en``        in     1       scan enable, also the clock gates' test enable
-``scan_in``        in     2       scan chain inputs
-``scan_out``       out    2       scan chain outputs
-``south_wake``     in     1       opens the tile's root clock gate
-``south_op``       in     3       0 NOP, 1 ROW, 2 SWEEP, 3 WRITE, 4 READ
-``south_data``     in     32      ROW: row slice, bit ``j`` for neuron ``j``;
-                                  WRITE: field value; SWEEP: [5:0] tick
-``south_type``     in     2       ROW: axon type
-``south_neuron``   in     5       SWEEP, WRITE, READ: local neuron
-``south_field``    in     3       WRITE, READ: field number as in ``NEURON``
-``north_fire_valid``   out  1     a fired neuron is sent
-``north_fire_neuron``  out  5     its local index
-``north_fire_tick``    out  6     the tick that swept it
-``north_fire_ready``   in   1     one credit returned in each cycle it is high
-``north_read_valid``   out  1     READ result
-``north_read_data``    out  32    READ result, sign-extended
-``north_busy``     out    1       the next sweep has no drained vector
-=================  =====  ======  ==============================================
+=====================  =====  ======  ==============================================
+Port                   Dir    Width   Meaning
+=====================  =====  ======  ==============================================
+``core_clk``           in     1       core clock
+``rst``                in     1       synchronous reset, active high, registered
+                                      in the core
+``scan_en``            in     1       scan enable, also the clock gates' test enable
+``scan_in``            in     2       scan chain inputs
+``scan_out``           out    2       scan chain outputs
+``south_wake``         in     1       opens the tile's root clock gate
+``south_op``           in     3       0 NOP, 1 ROW, 2 SWEEP, 3 WRITE, 4 READ
+``south_data``         in     32      ROW: row slice, bit ``j`` for neuron ``j``;
+                                      WRITE: field value; SWEEP: [5:0] tick
+``south_type``         in     2       ROW: axon type
+``south_neuron``       in     5       SWEEP, WRITE, READ: local neuron
+``south_field``        in     3       WRITE, READ: field number as in ``NEURON``
+``north_fire_valid``   out    1       a fired neuron is sent
+``north_fire_neuron``  out    5       its local index
+``north_fire_tick``    out    6       the tick that swept it
+``north_fire_ready``   in     1       one credit returned in each cycle it is high
+``north_read_valid``   out    1       READ result
+``north_read_data``    out    32      READ result, sign-extended
+``north_busy``         out    1       the next sweep has no drained vector
+=====================  =====  ======  ==============================================
 
 The rules of the tile port:
 
@@ -430,8 +430,17 @@ The rules of the tile port:
 - The tile starts with three credits and sends a fired neuron only while it
   holds one. The core returns one credit for each entry it takes from its
   three-entry buffer for the tile.
-- A READ answers with one ``north_read_valid`` pulse a fixed number of
-  cycles later.
+- A READ offered in cycle *n* answers with one ``north_read_valid`` pulse
+  in cycle *n* + 2.
+- ``rst`` is registered at the edge like every input, so the tile takes no
+  operation while ``rst`` is high or in the cycle after it falls.
+- A WRITE to field 6 (MEMBRANE) or field 7 has no effect, as at the
+  ``NEURON`` registers.
 - The tile's root clock gate stays open while any operation, fired neuron,
   output or credit is outstanding, so that no credit arrives at a stopped
   clock.
+- The root gate is closed in every cycle where ``rst``, ``south_wake`` and
+  ``north_fire_ready`` were low in the cycle before, no operation was taken
+  in the four cycles before, every fired neuron has been sent with all
+  three credits back, and ``north_fire_valid``, ``north_read_valid`` and
+  ``north_busy`` are low.

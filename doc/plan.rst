@@ -155,7 +155,8 @@ collects eight AHB words and a command writes the whole row. Row reads
 return through the same register. The crossbar and the target table are
 never cleared, and software loads them.
 
-Each macro has a single typical Liberty view, which sign-off derates by 10%.
+Each macro has a single typical Liberty view, which the SDCs derate by 10%
+early and late at every corner.
 Every timing figure that involves a macro is an estimate until a model with
 corners exists.
 
@@ -199,6 +200,12 @@ AHB inputs          west    1,000 ps                  2,000 - 1,000 - 60 = 940 p
 AHB outputs         west    900 ps                    2,000 - 900 - 60 = 1,040 ps
 scan, all in shift  west    3,000 ps (30% of 10 ns)   10,000 - 3,000 - 300 = 6,700 ps
 ==================  ======  ========================  ==============================
+
+The external delays count from the clock arrival of the register nearest
+the mean over the level's own registers. The tiles and SRAMs are macros at
+the core, so their registers do not count there. The timing views of both
+levels hold every input to 320 ps of slew, the limit of the cells inside,
+so that the core's repair and timing see the nets that enter a tile.
 
 Every output of ``nsc_core`` comes from a flip-flop, except ``ahb_hreadyout``
 and ``ahb_hresp``, which are decoded from the slave's response register
@@ -442,9 +449,12 @@ core    1.8%                       12.6 mV
 total   2.4%                       16.8 mV
 ======  =========================  ================================
 
-The macro models carry no power, so the IR analysis uses 9 mW for the
-crossbar, 1.5 mW for each scheduler macro and 1 mW for the target table,
-16 mW in all. IR results that include these are estimates.
+The power of the macro models hardly changes with the activity (30.4 mW
+for the six at TT in run ``core_signoff_6``). The IR analysis adds 9 mW for
+the crossbar, 1.5 mW for each scheduler macro and 1 mW for the target
+table, 16 mW in all, to that fixed figure. Each tile counts with the power
+of its own sign-off run over the same window. IR results that include the
+macros are estimates.
 
 Power targets
 -------------
@@ -494,6 +504,11 @@ Run               Exercises
 ``tick_load``     tick number load after a core reset alone
 ================  ==============================================================
 
+The tile has a bench of its own with one run, ``root_gate``. It drives
+``nsc_tile`` at its ports, checks every answer against a model of the 32
+neurons, and asserts that the root clock gate is closed in every cycle in
+which nothing is outstanding, which the core's bench can't see.
+
 The workload prints ``FIGURE tick_cycles`` (the worst cycles from slot read
 to last sweep update) and ``FIGURE synaptic_updates_per_cycle`` (row
 operations times 256 over the cycles from first to last row update). Our
@@ -507,11 +522,13 @@ The results are kept in the runs' records and the README, not here.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``962b602``. Both levels were placed, routed
-and run through the whole sign-off from it.
-A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit ``962b602``. The tile's signed-off layout (run
+``tile_route_4``) is built from it, and the core's (run ``core_signoff_6``)
+from it with the three changes below. A later RTL change needs a reason
+from a report, a review or a failing test.
 
-Two changes have been made since, each with no change of function. The sign-off's
+Three changes have been made since. The first two leave the function as it
+was, and the third leaves the value read back unchanged. The sign-off's
 comparison of the core's netlist with its RTL left 82 registers of the fire
 arbiter without a partner (run ``core_signoff_1``), because synthesis names
 the bits of an unpacked array (``count [8]``) in the other index order, and
