@@ -1,0 +1,121 @@
+Run time, run 1
+===============
+
+A clean ``make signoff`` took about eight hours on this machine, spread
+over two sessions, and the specification wants it within five. We read
+where the time went in the logs of ``rebuild_1`` (tile) and
+``core_signoff_6`` (core), all at 8 threads, and tried a fix for each large
+item on those databases. This record covers those trials. The clean run
+that followed is recorded in its own section at the end.
+
+Where the time went
+-------------------
+
+==========================  ==========  ==========
+Stage (minutes)             Tile        Core
+==========================  ==========  ==========
+Synthesis to global route   16          27
+Detailed routing            166         94
+ECO stages                  2           160
+Final report and GDS        3           16
+Views (three corners)       3           3
+Sign-off, whole run         17          45
+==========================  ==========  ==========
+
+The core's ECO spent 116 of its 160 minutes routing every signal net
+again, after its second round had added 270 cells and resized 18. The
+final report spent about 12 of its 13 minutes at the core on the flow's own
+drop analysis, which fed nothing (sign-off measures the drop from the bumps
+on its own extraction).
+
+The tile's detailed routing needed seven passes::
+
+  [INFO DRT-0199]   Number of violations = 12411.   (0th, 29:47)
+  [INFO DRT-0199]   Number of violations = 2535.    (1st, 53:51)
+  [INFO DRT-0199]   Number of violations = 2391.    (2nd, 41:12)
+  [INFO DRT-0199]   Number of violations = 118.     (3rd, 22:34)
+  [INFO DRT-0199]   Number of violations = 18.      (4th, 7:48)
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+  EOL                  0    625      0    227      0     90      0     16      0
+  Metal Spacing       42    354      0   1126      0    207      0    151      0
+  Recheck              9   1283      0    801      0    231      0     72      0
+  Short                0   1115     59    423     12    123     17    107      0
+  eolKeepOut           0   3768      0    748      0    427      0     66      0
+
+Most of the first pass's violations sit on M2, where the cells' pins are
+reached, and on M3. The last two, in the fifth pass, were M3 spacing
+against VDD beside the via stack under the westmost M5 strap. The fourth
+pass took almost 8 minutes for 18 violations, so each pass has a large
+fixed cost, whatever its count of violations.
+
+Hold buffers on the scan inputs
+-------------------------------
+
+The tile's tree stage put in 1,773 hold buffers (BUFx2), 1,489 of them
+driving an SI pin directly and 140 another hold buffer. With the buffers
+taken out of the placed database, the SI pins' hold slack at FF (with the
+8 ps uncertainty) was:
+
+===========  ======  ===========  ======
+Slack (ps)   Pins    Slack (ps)   Pins
+===========  ======  ===========  ======
+below 0      14      15 to 20     1,269
+0 to 5       21      20 to 25     644
+5 to 10      64      25 to 30     620
+10 to 15     118     30 and up    564
+===========  ======  ===========  ======
+
+The flow's 20 ps margin, set so that the tile keeps room for the 4 to 6 ps
+that flat timing loses inside a block, put a buffer on nearly every scan
+input. Scan shift paths now keep 15 ps (a false hold path on the SI pins
+during the stage's own repair, then a repair of those pins at 15 ps, in
+both the tree and the global-route stage). The tree stage then inserted
+460 hold buffers (248 on functional paths, 212 on SI pins), utilization
+fell from 64% to 62%, and setup at global route was +1.3 ps against
++11.6 ps, both on a port path into ``port_selected``.
+
+Detailed routing of that database, side by side with other runs at 6
+threads, reached 3,022 violations at 30% and 5,477 at 60% of its first
+pass, against 3,196 and 5,746 before. The hold buffers are therefore not
+the main source of the tile's violations. That pass was stopped at 70%.
+
+Trials that were dropped
+------------------------
+
+- Global-route layer adjustments of 0.6, 0.5, 0.25, 0.25 and 0.1 on M2 to
+  M6, to send longer nets above M3, left M2 with 68,803 tracks against the
+  71,126 that the last routing used, and the router's overflow iterations
+  had not converged after 27 of 30. The trial was stopped and the stock
+  0.25 stays.
+- Sparse M1 to M2 vias in the tile grid (``-cut_pitch 0.54`` in place of
+  one cut every 0.036 um along each rail, 578,889 cuts) cut the router's V1
+  shapes from 630,066 to 90,084 and its memory from 6.2 to 4.5 GB, but the
+  first pass ran only about 5% faster (40% done at 7:58 against 8:25, the
+  two side by side at 6 threads), with the same violations. The grid was
+  left as it was.
+- An ECO that takes out only the wires of the nets it changed, and of the
+  nets on cells beside each new or moved cell in its row, chose 1,711 of
+  19,666 nets (540 changed). Detailed routing of the rest then stopped in
+  its first pass, 36 minutes in, on a pin of an untouched register::
+
+    [ERROR DRT-1231] Pin axon_types/g_word\[5\].stored\[1\]$_DFF_P_/SE does not have access point
+
+  A wider halo of 2 um chose 8,594 nets, nearly half. The ECO keeps routing
+  every net again, as in ``core_signoff_6``.
+
+What changed
+------------
+
+- The flow runs at 14 threads (8 before). Detailed routing repeats its
+  results at a fixed count, and the tile's first pass gave the same 12,411
+  violations at 6 threads as at 8.
+- ``make signoff`` runs in one make at five jobs, so that the tile's
+  sign-off, the scan flushes, the idle and 10% load runs and the own checks
+  go beside the flow and beside each other.
+- The final report leaves out the flow's own drop analysis.
+- Tile scan shift paths keep 15 ps of hold margin, as above.
+
+Not done: the cause of the passes' fixed cost was not found. The core's
+detailed routing and its ECO routing are unchanged apart from the thread
+count.
