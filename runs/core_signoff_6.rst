@@ -133,6 +133,89 @@ macro column is printed and left out of the shares::
 The tile clock pins lie within 13.6 ps of each other at SS (397.6 to
 411.2 ps), and each tile's registers 334 to 361 ps behind its pin.
 
+Flat figures reviewed
+---------------------
+
+The flat and sign-off reports of the ``spike_out_ready`` path were later put
+side by side. Sign-off's own timing script, rerun into a scratch folder,
+reproduced its reports byte for byte. Every item on the path agreed to
+0.1 ps except the register that the input delay counts from::
+
+  sign-off  725.2 ^ sequencer/window_rdata[21]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+            360.0 1085.2 v input external delay       33.6   slack (MET)
+  flat      752.6 ^ g_tile[4].tile/g_neuron[21].neuron/sweeping$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+            360.0 1112.6 v input external delay        6.3   slack (MET)
+
+Sign-off takes the mean arrival over the core's own 2,669 registers, since
+the tiles and SRAMs are macros there. The flat script took it over all
+29,179 registers and so judged a spike-out budget 27.4 ps tighter than the
+signed-off one. Sign-off's figure is right. The flat script now holds the
+clock pins inside the tiles and on the SRAMs at 0 while the SDC is read,
+checks that its reference registers are sign-off's, and gives +33.6 ps on
+that path (``bd8bb4a``).
+
+The 48,817 unconstrained endpoints in shift were tile SI pins (26,484),
+tile D pins (19,832), core SI pins (2,245) and the crossbar SRAM's
+``wd_in`` (256), all behind clock gates. The kit's ICG Liberty disables the
+gate's rising arc once ``scan_en`` holds it open, so no gated register saw
+a clock. Sign-off times with mended copies of those libraries, and the flat
+script now reads them. The count is 0 in both modes and corners, and the
+script fails on any unconstrained endpoint (a scratch shift SDC without the
+core's port delays gave 65 and ``FLAT_TIMING FAIL``).
+
+The corrected script also judges the slew limit at every pin. On this
+layout it fails::
+
+  func   SS  setup        11.1            0.0         11.1        120.3
+  func   FF  hold          2.5            0.0          6.1          2.5
+  func SS: 97 pins over the slew limit, worst 791.53 at g_tile[0].tile/hold3160/A
+  FLAT_TIMING FAIL setup WNS 11.1 ps (func) at SS, hold WNS 2.5 ps (func, FF) (limit 0 ps)
+
+The 97 pins are inside the tiles, behind tile inputs that long core nets
+drive. Sign-off's own timing shows the same slews at the tile pins, but the
+tile's views had no input slew limit, so no check judged them. The views now
+carry 320 ps on every input (``33802ca``), and the next core layout's repair
+sees them. The flat setup of +11.1 ps is into ``g_tile[7].tile/port_selected[28]``,
+behind one of these nets, where sign-off gives +107.5 ps because the view's
+setup value can't see a 412 ps transition at the pin.
+
+Core hold at FF is limited by clock skew in both analyses:
+
+- Sign-off, +6.4 ps: ``fire_arbiter/g_buffer[7].g_entry[0].stored[6]`` to
+  ``g_entry[1].stored[2]/SI``. The capture clock is 48.8 ps late after
+  CRPR, and three hold buffers (39.6 of the path's 67.7 ps) cover it.
+- Flat, +2.5 ps: ``g_tile[3].tile/north_fire_neuron[4]`` to
+  ``fire_arbiter/g_buffer[3].g_entry[1].stored[4]/D``. The tile register's
+  clock is 45.4 ps early after CRPR at FF, since the trees were balanced at
+  SS, and the 60 ps path has no hold buffer.
+
+Flat timing gives +6.4 ps on sign-off's worst path too. Sign-off gives
++12.8 ps on the flat worst path, since the tile's fast view has a clock to
+output 10.2 ps later than the gates. That difference was read from the
+numbers and not traced in the view writer.
+
+Tile power by run
+-----------------
+
+Sign-off takes a hardened block's power from a sign-off report of that
+block. Every core run found the tile's full-load report, so each tile
+counted at 6.03 mW at idle and at 10% load too. The tile macro now names
+its report (``report = "$tile_report"``, ``655c719``), and each core run
+passes the tile's run of the same window. The tile's run must include
+``lvs``, since sign-off takes a block's power only from a run that has read
+its GDS (a run without it counted the tiles at 0 mW, with only a note).
+Both core runs were made again on this layout with ``--only power,ir``:
+
+=========  =================  ==========  ==========  ==========
+Run        Tiles counted at   Power       VSS drop    VDD drop
+=========  =================  ==========  ==========  ==========
+idle       0.2367 mW each     51.16 mW    1.4741%     1.2436%
+load10     1.298 mW each      60.07 mW    1.4776%     1.2471%
+=========  =================  ==========  ==========  ==========
+
+They gave 97.50 and 97.93 mW before. The drop hardly moves, because its
+worst point is beside a scheduler SRAM, whose power is a fixed estimate.
+
 Not done
 --------
 

@@ -9,19 +9,23 @@ at 256 synaptic updates a cycle, and neurons that fire leave as packets on the
 north link. An AHB-Lite slave on its own 500 MHz clock loads the tables. The
 design has full scan and clock gating.
 
-![Core routed, run core_signoff_6](runs/core_route_6.png)
+![Core floorplan, run core_signoff_6: eight tiles in one row, the target SRAM in the north spine, the crossbar and four scheduler SRAMs in the south spine, channels hatched, port pins in red](runs/core_floorplan_6.png)
 
-Both levels reach SIGNOFF PASS. The tile's whole sign-off run on the layout of
+The layouts of record are those of runs `tile_route_4` and `core_signoff_6`,
+built from the flow of `f99850c`. The tile's whole sign-off run on the layout of
 run `tile_route_4` ends in SIGNOFF PASS, and a clean rebuild on this machine
 at commit `f99850c` gave the same layout figure for figure and passed again
 (`runs/rebuild_1.rst`). The core's whole sign-off run on the layout of
 `core_signoff_6`, from the same rebuild, ends in SIGNOFF PASS with 30 checks
-passed, and the project's own checks pass on that layout
-(`runs/core_signoff_6.rst`). `signoff/pending` is empty. The specification
-counts the design as signed off once a single `make signoff` from a clean
-checkout gives this result, and that single run has not been made: these
-layouts were built from an empty `build/` in several `make` runs (see Closed
-and open).
+passed (`runs/core_signoff_6.rst`). `signoff/pending` is empty. The own flat
+timing check, corrected since, now fails on that layout: 97 pins inside the
+tiles see more than 320 ps at SS (worst 791.5 ps), on nets from the core into
+tile inputs that sign-off does not judge, since the tile's views carried no
+input slew limit. The views now carry one, so the next core layout repairs
+those nets. The specification counts the design as signed off once a single
+`make signoff` from a clean checkout gives SIGNOFF PASS at both levels with
+every own check passing, within five hours on this machine. That run has not
+been completed (see Closed and open).
 
 The RTL is frozen at commit `962b602`, with three later changes: two for the
 RTL comparison that leave the function as it was, and one that opens the
@@ -45,21 +49,21 @@ commit.
 | Bench runs (twelve, self-checking), RTL and final netlists | all pass | all pass at both levels | sign-off `bench`, `gatesim` |
 | RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.9%, tile 99.2% and 97.6% | sign-off `coverage` |
 | Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `core_signoff_6` |
-| Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants`, `rebuild_1` |
+| Mutants caught, tile draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the tile's own bench (29 and 19 before it) | sign-off `mutants` at `760f7d4`, `runs/mutants_2.rst` |
 | Setup at SS, tile | no negative slack | +18.3 ps (func) | `tile_route_4` |
 | Hold at SS and FF, tile | no negative slack | +18.2 ps | `tile_route_4` |
 | Setup at SS, core | no negative slack | +33.6 ps (func) | `core_signoff_6` |
 | Hold at SS and FF, core | no negative slack | +20.3 ps at SS, +6.4 ps at FF | `core_signoff_6` |
 | Port register skew | 5% of the period (45 ps) | tile 10.9 ps; core 26.7 ps (SS) | `tile_route_4`, `core_signoff_6` |
 | Clock pin slew at TT | at most 60 ps | tile 20.1 ps; core 42.8 ps | `tile_route_4`, `core_signoff_6` |
-| Slew limit (320 ps) | no pin over | tile none (worst 293.5 ps); core none (worst 316.0 ps) | `tile_route_4`, `core_signoff_6` |
+| Slew limit (320 ps) | no pin over | tile none (worst 293.5 ps); core none in sign-off (worst 316.0 ps), but 97 pins inside the tiles over the limit flat (worst 791.5 ps at SS) | `tile_route_4`, `core_signoff_6`, `make check-flat-timing` at `bd8bb4a` |
 | Tile utilization | planned 58% | 63.1% after the tree and repair | `make check-clock-levels` |
 | SLVT share | at most 28% of cells | 24.0% of the whole core (tile 24.5%, core 18.8%) | `make check-slvt` on `core_signoff_6` |
 | Flops behind clock gates | at least 90% | 98.2% (28,729 of 29,263) | `make check-gating` (placed) on `core_signoff_6` |
 | Macro enabled only when it reads or writes | every cycle | 12 runs, no miss; no enable pin constant | `make check-macro-enable` on `core_signoff_6` |
 | Idle standard-cell power, share of full load | at most 15% | 8.8% (4.82 of 54.72 mW) | `make check-power-ratio` on `core_signoff_6` |
 | 10% load standard-cell power, share of full load | at most 30% | 24.5% (13.42 of 54.72 mW) | `make check-power-ratio` on `core_signoff_6` |
-| Flat timing across both levels, SS and FF, both modes | no negative slack | setup +6.3 ps (SS), hold +2.5 ps (FF), both func | `make check-flat-timing` on `core_signoff_6` |
+| Flat timing across both levels, SS and FF, both modes | no negative slack, no unconstrained endpoint, no pin over 320 ps | FAIL: setup +11.1 ps (SS), hold +2.5 ps (FF), 0 unconstrained, 97 pins over 320 ps at SS and 40 at FF | `make check-flat-timing` at `bd8bb4a` on `core_signoff_6` |
 | Clock arrival over all registers of both levels | not specified | 743 ps spread at SS, 486 ps at FF; tile clock pins within 13.6 ps of each other at SS | `make check-clock-levels` on `core_signoff_6` |
 | Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.450% (VDD); core 1.49% (VSS), 1.26% (VDD) | `tile_route_4`, `core_signoff_6` |
 | DRC, LVS, routing | clean | 0 router violations and DRC pass at both levels; LVS traced (ASAP7 has no deck) | sign-off |
@@ -78,16 +82,24 @@ Sign-off's power and drop are taken over the loaded ticks of each run
 | `load10` | 26,657 to 29,944 | 1.30 mW | 21.5% | 0.287% | 0.262% |
 | `idle` | 12,567 to 15,297 | 0.237 mW | 3.9% | 0.284% | 0.260% |
 
-At the core each tile counts with its own full-load figure and each SRAM
-with its Liberty and the specification's figure, so sign-off's core power
-barely moves between the runs (`runs/core_signoff_6.rst`). These figures are
-estimates, since the SRAM models carry no power:
+At the core, each tile now counts with the power of the tile's own run of
+the same window, and each SRAM with its Liberty and the specification's
+figure. The idle and 10% load runs below were made on the layout of
+`core_signoff_6` with the configuration of `655c719`, each with
+`--only power,ir` (`runs/core_signoff_6.rst`, Tile power by run). Before
+that change each tile counted at its full-load 6.03 mW in every run (97.5 and
+97.9 mW). SRAM power is an estimate, since the SRAM models carry no
+switching data for the workload:
 
-| Run | Core power | VSS drop | VDD drop |
-|---|---|---|---|
-| `workload` (full load) | 99.3 mW | 1.49% | 1.26% |
-| `load10` | 97.9 mW | 1.49% | 1.25% |
-| `idle` | 97.5 mW | 1.49% | 1.25% |
+| Run | Tiles counted at | Core power | VSS drop | VDD drop |
+|---|---|---|---|---|
+| `workload` (full load) | 6.03 mW each | 99.3 mW | 1.49% | 1.26% |
+| `load10` | 1.30 mW each | 60.1 mW | 1.48% | 1.25% |
+| `idle` | 0.237 mW each | 51.2 mW | 1.47% | 1.24% |
+
+The drop barely moves, since the worst point is beside a scheduler SRAM,
+whose power is a fixed estimate. `make power-table` writes these six runs
+against the power ratios and the drop limit, from the runs of one build.
 
 The shares of the targets come from `make check-power-ratio`, which runs the
 bench's three windows on the gate-level netlists of the core and all eight
