@@ -51,7 +51,8 @@ Records:
 - ``tile_signoff_1.rst``: the tile's whole sign-off runs; from this row on,
   slack and hold are sign-off's, with extracted parasitics.
 - ``mutants_2.rst``: the complemented loads that catch every stored neuron
-  bit.
+  bit, and later the tile's own bench with its root gate assertion, which
+  catches both tile survivors.
 - ``core_signoff_1.rst``: the core routed on the tile of ``tile_route_2``,
   its two whole sign-off runs and the own checks on it.
 - ``tile_route_3.rst``: the tile with centred M5 pairs and a slew margin,
@@ -79,6 +80,12 @@ Records:
   routing.
 - ``core_signoff_6.rst``: the core of that rebuild through the ECO's last
   round of swaps, signed off (SIGNOFF PASS), with the own checks on it.
+  Its record also holds the later review of its flat figures and the idle
+  and 10% load runs made again with each tile at its own run's power.
+- ``runtime_1.rst``: where a clean build's time goes, the tile's hold
+  margin on scan inputs, three trials that were dropped (global-route layer
+  adjustments, sparse M1 to M2 vias, an incremental ECO routing), and the
+  clean ``make signoff`` run that followed.
 
 The core's area is its standard cells alone; its utilization of 39% counts
 the tiles and SRAMs too. Its TNS adds sign-off's totals over the failing

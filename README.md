@@ -115,59 +115,65 @@ tiles and prices the standard cells alone at TT (`core_signoff_6`):
 
 Closed:
 - The specification (`doc/interface.rst`), the plan with its RTL freeze
-  (`doc/plan.rst`), the integration notes and the review table.
+  (`doc/plan.rst`), the integration notes with every hand-off view and its
+  path (`doc/integration.rst`) and the review table, whose rows each name the
+  run or test that covers them (`doc/design_review.rst`).
 - The reference model, the full RTL, and the bench, whose twelve runs pass on
-  the RTL and on both final netlists.
+  the RTL and on both final netlists. The tile has a bench of its own, which
+  asserts that its root clock gate is closed whenever the tile is idle and
+  catches both tile mutants that the core's bench missed.
 - The tile: routed to GDS and passed its whole sign-off run (SIGNOFF PASS,
-  `runs/tile_route_4.rst`),
-  with its drop at 0.450% and no slew miss. A clean rebuild on this machine
-  at `f99850c` gave the same layout figure for figure, and its whole
-  sign-off run passed again (`runs/rebuild_1.rst`).
+  `runs/tile_route_4.rst`), with its drop at 0.450% and no slew miss. A clean
+  rebuild at `f99850c` gave the same layout figure for figure and passed
+  again (`runs/rebuild_1.rst`).
 - The core: routed to GDS with eight tiles, a tile clock tree of its own and
   the core's tree balanced against the tiles' insertion, and passed its
-  whole sign-off run (SIGNOFF PASS, `runs/core_signoff_6.rst`): setup +33.6 ps, hold +6.4 ps,
-  no slew pin over the limit, drop 1.49% (VSS) and 1.26% (VDD), DRC, LVS
-  and routing clean.
-- The project's own checks on the signed-off layouts: flat timing across
-  both levels, the clock levels, the power ratios, the SLVT share, clock
-  gating, macro enables, scan shift through every chain of both final
-  netlists, and the four-state reset simulation.
+  whole sign-off run (SIGNOFF PASS, `runs/core_signoff_6.rst`): setup
+  +33.6 ps, hold +6.4 ps, drop 1.49% (VSS) and 1.26% (VDD), DRC, LVS and
+  routing clean.
+- Own checks on those layouts that pass: the clock levels, the power ratios,
+  the SLVT share, clock gating, macro enables, scan shift through every chain
+  of both final netlists, and the four-state reset simulation.
+- The review of the flat figures: sign-off's setup on the `spike_out_ready`
+  path is right, and the flat script had counted the port budgets from a
+  tile register; the 48,817 unconstrained shift endpoints came from the
+  kit's clock-gate Liberty; core hold at FF is limited by clock skew in both
+  analyses (`runs/core_signoff_6.rst`).
+- At idle and 10% load, the core counts each tile at the power of the
+  tile's own run of the same window.
 - A metal-level ECO stage at the core (`scripts/eco_route.tcl`, after the
   flavour swaps of `scripts/eco.tcl` at both levels, and a last round of
-  those swaps on the wires that its routing drew). It repairs slew, load,
-  setup and hold on the extracted layout, legalizes only new and resized
-  cells, and routes every net again along the guides. Its rounds and what
-  each did to the misses are in `runs/core_signoff_3.rst` to
-  `runs/core_signoff_6.rst`.
-- The RTL comparison (`rtl`) and the equivalence check (`equiv`) pass at the
-  core. The tiles' scan inputs are held at 0 beside `scan_en` in the
-  functional comparison, since no tile flop takes them while `scan_en` is
-  low.
+  those swaps on the wires that its routing drew).
 - Hand-off views of both levels (GDS, LEF, Liberty and SPEF for each
   corner, netlist, SDC) are built by `make`.
 
 Open:
-- `make signoff` has not run as one invocation from a clean checkout. The
-  signed-off layouts come from an empty `build/` at `f99850c`, built by
-  `make tile-views`, `make core-views` and the sign-off runs over two
-  sessions, with the core resumed at its ECO stage after a stop of the
-  machine. On this machine the three detailed routings (the tile's, the
-  core's and the core's ECO routing) take about 166, 100 and 116 minutes,
-  longer together than one working session.
+- Flat timing fails on the signed-off core layout: 97 pins inside the tiles
+  are over 320 ps at SS (worst 791.5 ps), on nets from the core into tile
+  inputs that sign-off never judged, since the tile's views had no input slew
+  limit. The views now carry 320 ps on every input, so the core's repair
+  sees those nets, but no core layout has been built with them yet.
+- `make signoff` has not completed as one invocation from a clean checkout,
+  and the specification wants it within five hours on this machine. The
+  signed-off layouts were built in several `make` runs at `f99850c`. The
+  flow now runs at 14 threads with the sign-off runs and checks beside it,
+  the tile's hold buffers on scan inputs fell from 1,773 to 460, and the
+  final report no longer spends 12 minutes on its own drop analysis
+  (`runs/runtime_1.rst`). The three detailed routings still make most of the
+  time, each pass with a large fixed cost whose cause was not found, and an
+  ECO that routes only the changed nets stopped on a pin without access
+  point (DRT-1231).
+- Core mutant 100 (`update_valid` stuck at 1 in tile 0) survives the core's
+  draw. The tile's bench catches the same change in a patched copy, but the
+  core's draw runs only the core's bench, which may only watch the core's
+  ports.
 - The bench's runs take 70 to 75 s in sign-off on this machine, above
   sign-off's 40 s guide, because every AHB access crosses a four-phase
   handshake. Sign-off notes it and passes.
-- One mutant survives at the core draw and two at the tile draw
-  (`runs/mutants_2.rst`), and no test catches them. None changes what the
-  core's ports show: the core's (`update_valid` stuck at 1 in tile 0) keeps
-  the tile's root clock gate open, so only power changes, and the tile's
-  change only a write to field 7, which the slave refuses, and a reset
-  branch that the sequencer makes redundant. The bench, which sees only the
-  ports, can't catch them.
-- The tile's hold repair put about 1,800 buffers on scan inputs against a
-  20 ps margin.
 - Core hold at FF is +6.4 ps with the tiles' views and +2.5 ps flat, so the
   margin that holds the flat result is small.
+- The idle and 10% load core runs with each tile at its own power were made
+  with `--only power,ir` on `core_signoff_6`, not in a whole `make signoff`.
 
 ## Tools
 
@@ -187,23 +193,24 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` at both l
 beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
-both levels, and the four-state reset simulation. It took about 17 minutes from a
-clean clone of `bb6a267` with an empty HOME on this machine's 15 cores.
+both levels, and the four-state reset simulation. It passed in about 15 minutes
+from a clean clone of `33802ca` with an empty HOME on this machine's 15 cores.
 
 Everything else runs outside CI:
 
     make                  # both levels to GDS and their hand-off views
-    make signoff          # that, the sign-off command on the tile then the core, and the own checks
+    make signoff          # that, sign-off of both levels, the idle and 10% load runs, the power table and the own checks
     make check-own        # flat timing, power ratios, SLVT share, macro enables, clocks across levels
     make check-scan check-reset-x check-gating
+    make power-table      # power and drop of the six runs against the ratios and the drop limit
+    make core-floorplan-picture tile-floorplan-picture RUN=N
 
 Each stage is redone only when the content of its inputs changes, and
-`build/` may start empty. On this machine the tile takes about 3 hours to its
-views, 166 minutes of them in detailed routing, and the core reached global
-routing 27 minutes after the tile's views (`runs/rebuild_1.rst`). The core is
-routed twice, once in the flow (about 100 minutes) and once in its ECO stage
-(116 minutes), and its whole sign-off run took 45 minutes
-(`runs/core_signoff_6.rst`).
+`build/` may start empty. The flow runs at 14 threads, pinned, since
+detailed routing repeats its result only at a fixed count. `make signoff`
+runs five jobs side by side: the tile's sign-off beside the core's flow, the
+scan flushes and the load runs beside the sign-off runs, and the own checks
+beside each other. Where its time goes is in `runs/runtime_1.rst`.
 Sign-off of one level, or some of its checks, into a folder of its own:
 
     signoff run signoff/nsc_tile.toml --only power,ir -D load_run=test=idle \
@@ -223,6 +230,10 @@ Each of the project's own checks has been seen to fail on a bad input:
 | `scripts/flat_timing.sh` | a core SDC with a false path to a missing port; an unbuffered clock | `the func SDC does not apply in full to the flat design`; `FLAT_TIMING FAIL` |
 | `scripts/check_clock_levels.tcl` | one tile flop's clock pin disconnected | `8 registers with no clock arrival at SS`, `CLOCK_LEVELS FAIL` |
 | `scripts/check_power_ratio.py` | a missing SPEF; the placed core's unbuffered clock | `POWER_RATIO FAIL ... TT.spef is missing`; `POWER_RATIO FAIL idle ... 45.4%` |
+| `scripts/flat_timing.sh`, endpoints and slew | a shift SDC without the core's port delays; the layout of `core_signoff_6` | `failed: shift SS has 65 unconstrained endpoints`; `failed: func SS has 97 pins over the slew limit` |
+| `scripts/power_table.py` | the tile's 10% load run missing; the core's runs with each tile at its full-load power | `POWER_TABLE FAIL tile load10: ... report.json is missing`; `the core's run counts each tile at 6.03 mW, the tile's run of that window gives 1.3 mW` |
+| `scripts/stage_times.py` | a build without the tile's idle run | `STAGE_TIMES FAIL build/signoff_tile_idle/report.json is missing` |
+| the tile's bench | `update_valid` held at 1 in a copy of the RTL | `BENCH FAIL root_gate: root clock gate open in cycle 11` |
 | the bench | the six other patches in `tests/faults/` | a `BENCH FAIL` line in the run named for each case |
 
 ## Layout of the repository
