@@ -79,6 +79,13 @@ Detailed routing of that database, side by side with other runs at 6
 threads, reached 3,022 violations at 30% and 5,477 at 60% of its first
 pass, against 3,196 and 5,746 before. The hold buffers are therefore not
 the main source of the tile's violations. That pass was stopped at 70%.
+The clean run below, with this change, began its routing with 12,545
+violations against 12,411.
+
+A padding of one site on each side of every cell in detailed placement
+(from the placed database, through the tree and global route, at 62%
+utilization) did no better either: 3,130 violations at 30% of the first
+pass, against 3,022 without it. That trial was stopped there.
 
 Trials that were dropped
 ------------------------
@@ -103,6 +110,27 @@ Trials that were dropped
 
   A wider halo of 2 um chose 8,594 nets, nearly half. The ECO keeps routing
   every net again, as in ``core_signoff_6``.
+
+What the core's ECO routing was for
+-----------------------------------
+
+The ECO's second round in ``core_signoff_6`` started from 17 slew pins over
+320 ps and one hold miss, and added cells for far more than those::
+
+  ECO before: setup 18.955059819770902, hold -5.031530767706214, 17 slew and 0 load violations
+  [INFO RSZ-0034] Found 104 slew violations.
+  [INFO RSZ-0038] Inserted 52 buffers in 89 nets.
+  [INFO RSZ-0046] Found 219 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% |  -5.032 |  -5.032 | sequencer/timer[29]$_SDFF_PP0_/SI
+  [INFO RSZ-0032] Inserted 218 hold buffers.
+
+Sixteen of the 17 slew pins are loads of one crossbar net driven by an
+INVx11 (``_18_``), and the last is a wire buffer into the target SRAM. Only
+``sequencer/timer[29]`` missed hold. The other 218 endpoints, most of
+them the crossbar SRAM's ``wd_in`` pins, lay between 0 and the ECO's 10 ps
+margin, and the 104 slew pins include every pin within the 20% margin.
+Any real miss makes the ECO route every net again, so the margins decide
+only how much it adds, not whether it runs.
 
 What changed
 ------------
