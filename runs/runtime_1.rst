@@ -147,3 +147,65 @@ What changed
 Not done: the cause of the passes' fixed cost was not found. The core's
 detailed routing and its ECO routing are unchanged apart from the thread
 count.
+
+Clean run at ``33802ca``
+------------------------
+
+``make signoff`` ran from a fresh clone of ``33802ca`` with an empty
+``build/``, at 14 threads. CI ran beside it for its first 15 minutes, and
+the padding trial above at 3 threads for 17 minutes of the tile's routing.
+Stage times, from the stage stamps:
+
+=======================  ========  ======  =========
+Tile stage               Start     End     Minutes
+=======================  ========  ======  =========
+Synthesis                0         4       4.6
+Floorplan                4         7       3.2
+Placement                7         13      6.3
+Tree and scan            13        15      1.6
+Global route             15        19      3.5
+Detailed route, fill     19        139     120.0
+ECO (flavour swaps)      139       140     1.8
+Final report and GDS     140       143     2.7
+Views                    143       146     2.6
+Sign-off, whole run      146       167     20.5
+Idle and 10% load runs   146       160     13 each
+=======================  ========  ======  =========
+
+The tile's routing passes took 18:29, 32:44, 26:00 and 17:32 for 12,545,
+2,428, 2,190 and 166 violations, then a few minutes each to none. The
+thread count took the first pass from 29:47 to 18:29, but the routing as a
+whole only from 166 to 120 minutes.
+
+The tile's whole sign-off run failed on one item, the record::
+
+  cell_area_um2 fail 3447.2, recorded as 3542.7 (within 70.9)
+  SIGNOFF FAIL nsc_tile (not signed off): 28 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels
+
+Every other check passed. The new tile differs from ``tile_route_4`` as the
+hold change intended:
+
+==========================  ==============  ==============
+Figure                      ``tile_route_4``  This run
+==========================  ==============  ==============
+Cell area                   3,542.7 um2     3,447.2 um2
+Utilization                 63.1%           62.0%
+Setup at SS                 +18.3 ps        +12.6 ps
+Hold (FF)                   +18.2 ps        +11.6 ps
+Power, full load            6.030 mW        6.024 mW
+Drop                        0.450%          0.457%
+Clock pin slew at TT        20.1 ps         23.4 ps
+Port register skew          10.9 ps         10.4 ps
+Idle, 10% load power        0.237, 1.30 mW  0.236, 1.30 mW
+==========================  ==============  ==============
+
+A second whole sign-off run of the same layout, with ``--record``, passed
+and wrote the new figures into ``runs/signoff.csv``, so that a rebuild of
+this tile passes its record::
+
+  SIGNOFF PASS nsc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+
+Every view of the tile carries ``max_transition : 320`` on its 60 input pins
+and buses, and both tile scan chains shift (1,657 and 1,656 flops). The make
+stopped on the tile's sign-off failure, with the core placed, so no core
+stage after placement ran in that make.

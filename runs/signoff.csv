@@ -28,15 +28,15 @@ nsc_tile,bench_synaptic_updates_per_cycle,256
 nsc_tile,bench_tick_cycles,295
 nsc_tile,bench_workload_end_ns,84969
 nsc_tile,bench_workload_start_ns,81589
-nsc_tile,cell_area_um2,3542.74
+nsc_tile,cell_area_um2,3447.16
 nsc_tile,core_area_um2,5612.48
 nsc_tile,die_area_um2,5960.3
 nsc_tile,excepted_endpoints,0
 nsc_tile,exceptions,2
-nsc_tile,hold_slack_ns,0.018194
+nsc_tile,hold_slack_ns,0.011573
 nsc_tile,period_ns,0.909
-nsc_tile,power_mw,6.02981
-nsc_tile,setup_slack_ns,0.018268
+nsc_tile,power_mw,6.02395
+nsc_tile,setup_slack_ns,0.012567
 nsc_tile,synth_cells,23477
 nsc_tile,timed_endpoints,13864
-nsc_tile,wire_length_um,184967
+nsc_tile,wire_length_um,183589
