@@ -185,19 +185,19 @@ The tile's whole sign-off run failed on one item, the record::
 Every other check passed. The new tile differs from ``tile_route_4`` as the
 hold change intended:
 
-==========================  ==============  ==============
-Figure                      ``tile_route_4``  This run
-==========================  ==============  ==============
-Cell area                   3,542.7 um2     3,447.2 um2
-Utilization                 63.1%           62.0%
-Setup at SS                 +18.3 ps        +12.6 ps
-Hold (FF)                   +18.2 ps        +11.6 ps
-Power, full load            6.030 mW        6.024 mW
-Drop                        0.450%          0.457%
-Clock pin slew at TT        20.1 ps         23.4 ps
-Port register skew          10.9 ps         10.4 ps
-Idle, 10% load power        0.237, 1.30 mW  0.236, 1.30 mW
-==========================  ==============  ==============
+====================  ================  ==============
+Figure                ``tile_route_4``  This run
+====================  ================  ==============
+Cell area             3,542.7 um2       3,447.2 um2
+Utilization           63.1%             62.0%
+Setup at SS           +18.3 ps          +12.6 ps
+Hold (FF)             +18.2 ps          +11.6 ps
+Power, full load      6.030 mW          6.024 mW
+Drop                  0.450%            0.457%
+Clock pin slew at TT  20.1 ps           23.4 ps
+Port register skew    10.9 ps           10.4 ps
+Idle, 10% load power  0.237, 1.30 mW    0.236, 1.30 mW
+====================  ================  ==============
 
 A second whole sign-off run of the same layout, with ``--record``, passed
 and wrote the new figures into ``runs/signoff.csv``, so that a rebuild of
@@ -209,3 +209,37 @@ Every view of the tile carries ``max_transition : 320`` on its 60 input pins
 and buses, and both tile scan chains shift (1,657 and 1,656 flops). The make
 stopped on the tile's sign-off failure, with the core placed, so no core
 stage after placement ran in that make.
+
+The core was then taken through global routing on that tile
+(``make core-grt`` in the same clone), beside the tile's second sign-off
+run. Synthesis to placement took 22 minutes, the tree 18 and global route
+3. With the tiles' input slew limit, repair before the tree fixed 40 slew
+violations (72 buffers), and global route found 6 where ``core_signoff_6``
+had 43. Hold repair after the tree, however, put in far more buffers:
+
+====================================  ====================  ====================
+After the tree (core)                 ``core_signoff_6``    This run
+====================================  ====================  ====================
+Hold endpoints below the margin       857                   698
+Worst and total hold before repair    -84.2 ps, -10,465 ps  -84.7 ps, -19,871 ps
+Hold buffers inserted                 1,490                 2,560
+Setup at global route (core_clk, SS)  +4.7 ps               +1.4 ps
+====================================  ====================  ====================
+
+Most of the repair is on the SRAMs' address and write-data pins, as
+before. Why the total doubled on the new tile was not found. The core was
+not routed in this session, so its routing, ECO and sign-off on the new
+tile are still to be run.
+
+Not done
+--------
+
+- The three routings still take most of the time, and at 14 threads the
+  tile's alone took 120 minutes. The cause of their cost per pass was not
+  found: neither fewer hold buffers nor cell padding lowered the tile's
+  first-pass violations.
+- ``make signoff`` has not run to its end. A clean run passes the record
+  check only for a layout whose figures an earlier run recorded, so the
+  core's figures must be recorded from a build of the same inputs before a
+  clean run can pass at the core.
+- Nothing here was judged by sign-off at the core.

@@ -34,13 +34,14 @@ miss (`56a9b02`; `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
-The tile's layout is that of run `tile_route_4` (flow of `1b8e81a`), whose
-whole sign-off run is recorded in `runs/signoff.csv` and was repeated with
-the same figures in `rebuild_1` (`f99850c`). The core's layout is that of
-`core_signoff_6`, built from an empty `build/` with the RTL, flow and
-scripts of `f99850c`; its whole sign-off run is recorded in
-`runs/signoff.csv`, and the own checks ran on it with the scripts of that
-commit.
+The core's layout is that of `core_signoff_6`, built from an empty `build/`
+with the RTL, flow and scripts of `f99850c` on the tile of run
+`tile_route_4` (flow of `1b8e81a`, repeated figure for figure in
+`rebuild_1`). The core's whole sign-off run is recorded in
+`runs/signoff.csv`, and the own checks ran on it. The tile's record in
+`runs/signoff.csv` now holds the tile of the clean run at `33802ca`, with
+its scan inputs at 15 ps of hold margin, which passed its whole sign-off
+run (`runs/runtime_1.rst`); no core has been built on it yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,8 +51,8 @@ commit.
 | RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.9%, tile 99.2% and 97.6% | sign-off `coverage` |
 | Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `core_signoff_6` |
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the tile's own bench (29 and 19 before it) | sign-off `mutants` at `760f7d4`, `runs/mutants_2.rst` |
-| Setup at SS, tile | no negative slack | +18.3 ps (func) | `tile_route_4` |
-| Hold at SS and FF, tile | no negative slack | +18.2 ps | `tile_route_4` |
+| Setup at SS, tile | no negative slack | +18.3 ps (func); +12.6 ps on the tile of `33802ca` | `tile_route_4`, `runs/runtime_1.rst` |
+| Hold at SS and FF, tile | no negative slack | +18.2 ps; +11.6 ps (FF) on the tile of `33802ca` | `tile_route_4`, `runs/runtime_1.rst` |
 | Setup at SS, core | no negative slack | +33.6 ps (func) | `core_signoff_6` |
 | Hold at SS and FF, core | no negative slack | +20.3 ps at SS, +6.4 ps at FF | `core_signoff_6` |
 | Port register skew | 5% of the period (45 ps) | tile 10.9 ps; core 26.7 ps (SS) | `tile_route_4`, `core_signoff_6` |
@@ -154,15 +155,20 @@ Open:
   limit. The views now carry 320 ps on every input, so the core's repair
   sees those nets, but no core layout has been built with them yet.
 - `make signoff` has not completed as one invocation from a clean checkout,
-  and the specification wants it within five hours on this machine. The
-  signed-off layouts were built in several `make` runs at `f99850c`. The
-  flow now runs at 14 threads with the sign-off runs and checks beside it,
-  the tile's hold buffers on scan inputs fell from 1,773 to 460, and the
-  final report no longer spends 12 minutes on its own drop analysis
-  (`runs/runtime_1.rst`). The three detailed routings still make most of the
-  time, each pass with a large fixed cost whose cause was not found, and an
-  ECO that routes only the changed nets stopped on a pin without access
-  point (DRT-1231).
+  and the specification wants it within five hours on this machine. A clean
+  run at `33802ca`, at 14 threads with the sign-off runs beside the flow,
+  had the tile's views after 146 minutes, 120 of them in detailed routing,
+  and stopped when the tile's sign-off failed only its record, since the
+  new tile's cell area differed by 2.7% from the recorded one. That tile has
+  since been recorded, so a rebuild of it passes. The core must likewise be
+  built and recorded once on the new tile before a clean run can pass at
+  the core. On that tile the core's hold repair after the tree put in 2,560
+  buffers against 1,490, for reasons not yet found (`runs/runtime_1.rst`).
+  The three detailed routings still make most of the time, each pass with a
+  large fixed cost whose cause was not found. Fewer hold buffers and cell
+  padding did not lower the tile's routing violations, and an ECO that
+  routes only the changed nets stopped on a pin without access point
+  (DRT-1231).
 - Core mutant 100 (`update_valid` stuck at 1 in tile 0) survives the core's
   draw. The tile's bench catches the same change in a patched copy, but the
   core's draw runs only the core's bench, which may only watch the core's
