@@ -17,7 +17,10 @@ run `tile_route_4` ends in SIGNOFF PASS, and a clean rebuild on this machine
 at commit `f99850c` gave the same layout figure for figure and passed again
 (`runs/rebuild_1.rst`). The core's whole sign-off run on the layout of
 `core_signoff_6`, from the same rebuild, ends in SIGNOFF PASS with 30 checks
-passed (`runs/core_signoff_6.rst`). `signoff/pending` is empty. The own flat
+passed (`runs/core_signoff_6.rst`). A newer tile, from a clean run at
+`33802ca` with fewer hold buffers on its scan inputs, also passed its whole
+sign-off run and now holds the tile's record, but no core has been built on
+it yet (`runs/runtime_1.rst`). `signoff/pending` is empty. The own flat
 timing check, corrected since, now fails on that layout: 97 pins inside the
 tiles see more than 320 ps at SS (worst 791.5 ps), on nets from the core into
 tile inputs that sign-off does not judge, since the tile's views carried no
