@@ -202,7 +202,7 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` at both l
 beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
-both levels, and the four-state reset simulation. It passed in about 16 minutes
+both levels, and the four-state reset simulation. It passed in about 14 minutes
 from a clean clone of `c2e5bf5` with an empty HOME on this machine's 15 cores.
 
 Everything else runs outside CI:
