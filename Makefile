@@ -8,14 +8,18 @@ all: tile-views core-views
 # Both levels from a clean checkout to GDS, the sign-off command on each and the project's own
 # checks. Whatever does not wait on another runs beside it: the tile's sign-off beside the core's
 # flow, the scan flushes beside the sign-off runs, and the own checks beside each other. The core's
-# sign-off waits for the tile's, since its levels check reads that verdict.
+# sign-off waits for the tile's, since its levels check reads that verdict. Jobs off the critical
+# path (the flow, then the core's sign-off) run at a lower priority, so that they take only the
+# cores that the flow leaves idle. A failed job stops only what waits on it, so that the core is
+# still built when the tile's sign-off fails.
 SIGNOFF_JOBS := 5
+BESIDE := nice -n 10
 signoff:
-	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-tile signoff-core signoff-own signoff-load power-table \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-tile signoff-core signoff-own signoff-load power-table \
 	  check-scan check-reset-x check-gating
 
 signoff-tile: tile-views
-	signoff run signoff/nsc_tile.toml
+	$(BESIDE) signoff run signoff/nsc_tile.toml
 
 signoff-core: core-views signoff-tile
 	signoff run signoff/nsc_core.toml
@@ -33,11 +37,11 @@ CORE_LOAD_SIGNOFF := $(LOAD_RUNS:%=signoff-core-%)
 signoff-load: $(TILE_LOAD_SIGNOFF) $(CORE_LOAD_SIGNOFF)
 
 $(TILE_LOAD_SIGNOFF): signoff-tile-%: tile-views
-	signoff run signoff/nsc_tile.toml --only power,ir,lvs -D load_run=test=$* -D load_start=$*_start_ns \
+	$(BESIDE) signoff run signoff/nsc_tile.toml --only power,ir,lvs -D load_run=test=$* -D load_start=$*_start_ns \
 	  -D load_end=$*_end_ns --out build/signoff_tile_$*
 
 $(CORE_LOAD_SIGNOFF): signoff-core-%: core-views signoff-tile-%
-	signoff run signoff/nsc_core.toml --only power,ir -D load_run=test=$* -D load_start=$*_start_ns \
+	$(BESIDE) signoff run signoff/nsc_core.toml --only power,ir -D load_run=test=$* -D load_start=$*_start_ns \
 	  -D load_end=$*_end_ns -D tile_report=build/signoff_tile_$*/report.json --out build/signoff_core_$*
 
 # Power and drop of the six runs against the power ratios and the drop limit
