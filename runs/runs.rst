@@ -33,6 +33,12 @@ core_signoff_5    2b04d17  5_1_grt     +4.7     0       +9.8       0         not
                                                                              run
 rebuild_1         f99850c  6_final     +18.3    0       +18.2      0         0      3,543 (64%)   25,620
 core_signoff_6    f99850c  6_final     +33.6    0       +6.4       0         0      2,609 (39%)   18,850
+clean_1           33802ca  6_final     +12.6    0       +11.6      0         0      3,447 (62%)   24,312
+tile_dens_1       33802ca  5_1_grt     +3.4     0       +15.0      0         not    3,490 (62%)   --
+                                                                             run
+core_leaf_1       33802ca  5_1_grt     +2.0     0       +10.0      0         not    --            --
+                                                                             run
+core_signoff_7    33802ca  6_final     +32.0    0       +8.7       0         0      2,681 (39%)   19,892
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
 Records:
@@ -85,7 +91,15 @@ Records:
 - ``runtime_1.rst``: where a clean build's time goes, the tile's hold
   margin on scan inputs, three trials that were dropped (global-route layer
   adjustments, sparse M1 to M2 vias, an incremental ECO routing), and the
-  clean ``make signoff`` run that followed.
+  clean ``make signoff`` run that followed; ``clean_1`` is the tile of that
+  run, which holds the tile's record.
+- ``runtime_2.rst``: the routing of only the changed nets in the core's
+  ECO, an even tile placement (``tile_dens_1``) and SRAM clock leaves chosen
+  by arrival (``core_leaf_1``), each a trial that was dropped; where the
+  router's time goes; the cause of the core's extra hold buffers; and what a
+  clean run takes at present.
+- ``core_signoff_7.rst``: the core of the clean run, built on ``clean_1``
+  to the end and signed off (SIGNOFF PASS), with the own checks on it.
 
 The core's area is its standard cells alone; its utilization of 39% counts
 the tiles and SRAMs too. Its TNS adds sign-off's totals over the failing

@@ -9,26 +9,22 @@ at 256 synaptic updates a cycle, and neurons that fire leave as packets on the
 north link. An AHB-Lite slave on its own 500 MHz clock loads the tables. The
 design has full scan and clock gating.
 
-![Core floorplan, run core_signoff_6: eight tiles in one row, the target SRAM in the north spine, the crossbar and four scheduler SRAMs in the south spine, channels hatched, port pins in red](runs/core_floorplan_6.png)
+![Core floorplan, run core_signoff_7: eight tiles in one row, the target SRAM in the north spine, the crossbar and four scheduler SRAMs in the south spine, channels hatched, port pins in red](runs/core_floorplan_7.png)
 
-The layouts of record are those of runs `tile_route_4` and `core_signoff_6`,
-built from the flow of `f99850c`. The tile's whole sign-off run on the layout of
-run `tile_route_4` ends in SIGNOFF PASS, and a clean rebuild on this machine
-at commit `f99850c` gave the same layout figure for figure and passed again
-(`runs/rebuild_1.rst`). The core's whole sign-off run on the layout of
-`core_signoff_6`, from the same rebuild, ends in SIGNOFF PASS with 30 checks
-passed (`runs/core_signoff_6.rst`). A newer tile, from a clean run at
-`33802ca` with fewer hold buffers on its scan inputs, also passed its whole
-sign-off run and now holds the tile's record, but no core has been built on
-it yet (`runs/runtime_1.rst`). `signoff/pending` is empty. The own flat
-timing check, corrected since, now fails on that layout: 97 pins inside the
-tiles see more than 320 ps at SS (worst 791.5 ps), on nets from the core into
-tile inputs that sign-off does not judge, since the tile's views carried no
-input slew limit. The views now carry one, so the next core layout repairs
-those nets. The specification counts the design as signed off once a single
-`make signoff` from a clean checkout gives SIGNOFF PASS at both levels with
-every own check passing, within five hours on this machine. That run has not
-been completed (see Closed and open).
+The layouts of record are the tile of the clean run at `33802ca` and the
+core of run `core_signoff_7`, which was built on that tile in the same clone
+from the same commit's flow. Both whole sign-off runs end in SIGNOFF PASS
+and hold the records in `runs/signoff.csv` (`runs/runtime_1.rst`,
+`runs/core_signoff_7.rst`). The own checks pass on them, except flat timing,
+which finds one port (`scan_out[11]`) at 333.1 ps against the 320 ps slew
+limit at SS, and the core's scan shift simulation, which had not finished
+when this was written. The 97 pins inside the tiles that failed flat timing on
+`core_signoff_6` are gone, since the tile's views now carry the slew limit
+on every input. The specification counts the design as signed off once a
+single `make signoff` from a clean checkout gives SIGNOFF PASS at both
+levels with every own check passing, within five hours on this machine.
+That run has not been made. Every stage of it has now run once, and
+together they take about seven hours (see Closed and open).
 
 The RTL is frozen at commit `962b602`, with three later changes: two for the
 RTL comparison that leave the function as it was, and one that opens the
@@ -37,83 +33,68 @@ miss (`56a9b02`; `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
-The core's layout is that of `core_signoff_6`, built from an empty `build/`
-with the RTL, flow and scripts of `f99850c` on the tile of run
-`tile_route_4` (flow of `1b8e81a`, repeated figure for figure in
-`rebuild_1`). The core's whole sign-off run is recorded in
-`runs/signoff.csv`, and the own checks ran on it. The tile's record in
-`runs/signoff.csv` now holds the tile of the clean run at `33802ca`, with
-its scan inputs at 15 ps of hold margin, which passed its whole sign-off
-run (`runs/runtime_1.rst`); no core has been built on it yet.
+The figures below are those of the layouts of record: the tile of the clean
+run at `33802ca` (`runs/runtime_1.rst`) and the core of `core_signoff_7`,
+both built from an empty `build/` with the RTL, flow and scripts of
+`33802ca`. Later commits change only `make signoff`'s job handling, records
+and documents. Both whole sign-off runs are recorded in `runs/signoff.csv`,
+and the own checks ran on that pair.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Full tick, slot read to last sweep update | at most 300 cycles | 295 | bench `workload` |
 | Synaptic updates per cycle, full load | at least 256 | 256 | bench `workload` |
 | Bench runs (twelve, self-checking), RTL and final netlists | all pass | all pass at both levels | sign-off `bench`, `gatesim` |
-| RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.9%, tile 99.2% and 97.6% | sign-off `coverage` |
-| Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `core_signoff_6` |
+| RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.9%, tile 100% and 100% (with its own bench) | sign-off `coverage`, `core_signoff_7`, clean run |
+| Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `core_signoff_7` |
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the tile's own bench (29 and 19 before it) | sign-off `mutants` at `760f7d4`, `runs/mutants_2.rst` |
-| Setup at SS, tile | no negative slack | +18.3 ps (func); +12.6 ps on the tile of `33802ca` | `tile_route_4`, `runs/runtime_1.rst` |
-| Hold at SS and FF, tile | no negative slack | +18.2 ps; +11.6 ps (FF) on the tile of `33802ca` | `tile_route_4`, `runs/runtime_1.rst` |
-| Setup at SS, core | no negative slack | +33.6 ps (func) | `core_signoff_6` |
-| Hold at SS and FF, core | no negative slack | +20.3 ps at SS, +6.4 ps at FF | `core_signoff_6` |
-| Port register skew | 5% of the period (45 ps) | tile 10.9 ps; core 26.7 ps (SS) | `tile_route_4`, `core_signoff_6` |
-| Clock pin slew at TT | at most 60 ps | tile 20.1 ps; core 42.8 ps | `tile_route_4`, `core_signoff_6` |
-| Slew limit (320 ps) | no pin over | tile none (worst 293.5 ps); core none in sign-off (worst 316.0 ps), but 97 pins inside the tiles over the limit flat (worst 791.5 ps at SS) | `tile_route_4`, `core_signoff_6`, `make check-flat-timing` at `bd8bb4a` |
-| Tile utilization | planned 58% | 63.1% after the tree and repair | `make check-clock-levels` |
-| SLVT share | at most 28% of cells | 24.0% of the whole core (tile 24.5%, core 18.8%) | `make check-slvt` on `core_signoff_6` |
-| Flops behind clock gates | at least 90% | 98.2% (28,729 of 29,263) | `make check-gating` (placed) on `core_signoff_6` |
-| Macro enabled only when it reads or writes | every cycle | 12 runs, no miss; no enable pin constant | `make check-macro-enable` on `core_signoff_6` |
-| Idle standard-cell power, share of full load | at most 15% | 8.8% (4.82 of 54.72 mW) | `make check-power-ratio` on `core_signoff_6` |
-| 10% load standard-cell power, share of full load | at most 30% | 24.5% (13.42 of 54.72 mW) | `make check-power-ratio` on `core_signoff_6` |
-| Flat timing across both levels, SS and FF, both modes | no negative slack, no unconstrained endpoint, no pin over 320 ps | FAIL: setup +11.1 ps (SS), hold +2.5 ps (FF), 0 unconstrained, 97 pins over 320 ps at SS and 40 at FF | `make check-flat-timing` at `bd8bb4a` on `core_signoff_6` |
-| Clock arrival over all registers of both levels | not specified | 743 ps spread at SS, 486 ps at FF; tile clock pins within 13.6 ps of each other at SS | `make check-clock-levels` on `core_signoff_6` |
-| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.450% (VDD); core 1.49% (VSS), 1.26% (VDD) | `tile_route_4`, `core_signoff_6` |
+| Setup at SS, tile | no negative slack | +12.6 ps (func) | clean run at `33802ca` |
+| Hold at SS and FF, tile | no negative slack | +38.1 ps at SS, +11.6 ps at FF | clean run at `33802ca` |
+| Setup at SS, core | no negative slack | +32.0 ps (func) | `core_signoff_7` |
+| Hold at SS and FF, core | no negative slack | +16.3 ps at SS, +8.7 ps at FF | `core_signoff_7` |
+| Port register skew | 5% of the period (45 ps) | tile 10.4 ps; core 23.8 ps (SS) | clean run, `core_signoff_7` |
+| Clock pin slew at TT | at most 60 ps | tile 23.4 ps; core 43.8 ps | clean run, `core_signoff_7` |
+| Slew limit (320 ps) | no pin over | tile none (worst 286.7 ps); core none in sign-off (worst 303.0 ps), but the `scan_out[11]` port at 333.1 ps at SS flat | clean run, `core_signoff_7`, `make check-flat-timing` |
+| Tile utilization | planned 58% | 61.4% after the tree and repair | `make check-clock-levels` on `core_signoff_7` |
+| SLVT share | at most 28% of cells | 25.1% of the whole core (tile 25.9%, core 17.8%) | `make check-slvt` on `core_signoff_7` |
+| Flops behind clock gates | at least 90% | 98.2% (28,729 of 29,263) | `make check-gating` (placed) on `core_signoff_7` |
+| Macro enabled only when it reads or writes | every cycle | 12 runs, no miss; no enable pin constant | `make check-macro-enable` on `core_signoff_7` |
+| Idle standard-cell power, share of full load | at most 15% | 8.8% (4.82 of 54.72 mW); 9.2% in sign-off's runs | `make check-power-ratio` on `core_signoff_7`, `runs/power_table_7.rst` |
+| 10% load standard-cell power, share of full load | at most 30% | 24.7% (13.52 of 54.72 mW); 26.0% in sign-off's runs | `make check-power-ratio` on `core_signoff_7`, `runs/power_table_7.rst` |
+| Flat timing across both levels, SS and FF, both modes | no negative slack, no unconstrained endpoint, no pin over 320 ps | FAIL: setup +32.0 ps (SS), hold +0.2 ps (FF), 0 unconstrained, 1 pin over 320 ps (`scan_out[11]`, 333.1 ps at SS) | `make check-flat-timing` on `core_signoff_7` |
+| Clock arrival over all registers of both levels | not specified | 709.3 ps spread at SS, 455.3 ps at FF | `make check-clock-levels` on `core_signoff_7` |
+| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.457% (VDD); core 1.49% (VSS), 1.26% (VDD) | clean run, `core_signoff_7` |
 | DRC, LVS, routing | clean | 0 router violations and DRC pass at both levels; LVS traced (ASAP7 has no deck) | sign-off |
-| Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656; core 16 chains of 1,822 to 1,825 and one of 90 | `make check-scan` on `core_signoff_6` |
-| No control output unknown after reset | none | none | `make check-reset-x` |
+| Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656, shifted; core 16 chains of 1,822 to 1,825 and one of 90, traced, but its shift simulation (about an hour) had not finished when this was written; it passed on `core_signoff_6` | `make check-scan` on `core_signoff_7` |
+| No control output unknown after reset | none | none | `make check-reset-x` (RTL), in `make test` at `8a819e0` |
 
 ### Power
 
-Sign-off's power and drop are taken over the loaded ticks of each run
-(`[power]` in the configurations). These are the tile's figures at TT
-(`runs/tile_route_4.rst`):
+Sign-off measures power at TT over each run's window of the bench, and the
+static drop at that power. At the core each tile counts with the power of
+the tile's own run of the same window, and each SRAM with its Liberty and
+the specification's figure, so the core's totals and drops are estimates.
+These runs are those of the layouts of record (the tile's at `33802ca`, the
+core's in `core_signoff_7`), tabulated by `make power-table` in
+`runs/power_table_7.rst`:
 
-| Run | Window (ns) | Tile power | Share of full load | VDD drop | VSS drop |
+| Run | Tile | Core total | Core standard cells | Tile VDD, VSS drop | Core VDD, VSS drop |
 |---|---|---|---|---|---|
-| `workload` (full load) | 81,589 to 84,969 | 6.03 mW | 100% | 0.450% | 0.418% |
-| `load10` | 26,657 to 29,944 | 1.30 mW | 21.5% | 0.287% | 0.262% |
-| `idle` | 12,567 to 15,297 | 0.237 mW | 3.9% | 0.284% | 0.260% |
+| `workload` (full load) | 6.02 mW | 99.3 mW | 4.70 mW | 0.457%, 0.420% | 1.262%, 1.492% |
+| `load10` | 1.30 mW | 60.1 mW | 3.39 mW | 0.287%, 0.262% | 1.246%, 1.477% |
+| `idle` | 0.236 mW | 51.2 mW | 2.98 mW | 0.284%, 0.259% | 1.243%, 1.474% |
 
-At the core, each tile now counts with the power of the tile's own run of
-the same window, and each SRAM with its Liberty and the specification's
-figure. The idle and 10% load runs below were made on the layout of
-`core_signoff_6` with the configuration of `655c719`, each with
-`--only power,ir` (`runs/core_signoff_6.rst`, Tile power by run). Before
-that change each tile counted at its full-load 6.03 mW in every run (97.5 and
-97.9 mW). SRAM power is an estimate, since the SRAM models carry no
-switching data for the workload:
+Over the whole core (its own cells and the eight tiles' standard cells),
+idle is 9.2% and 10% load 26.0% of the full-load 52.89 mW, against 15% and
+30%. The two levels together drop at most 1.911% (VSS at full load), against
+the 2.4% that the 3% limit at 1.25 times full-load power leaves at the
+workload's own power. The drop barely moves between the runs, since the
+worst point is beside a scheduler SRAM, whose power is a fixed estimate.
 
-| Run | Tiles counted at | Core power | VSS drop | VDD drop |
-|---|---|---|---|---|
-| `workload` (full load) | 6.03 mW each | 99.3 mW | 1.49% | 1.26% |
-| `load10` | 1.30 mW each | 60.1 mW | 1.48% | 1.25% |
-| `idle` | 0.237 mW each | 51.2 mW | 1.47% | 1.24% |
-
-The drop barely moves, since the worst point is beside a scheduler SRAM,
-whose power is a fixed estimate. `make power-table` writes these six runs
-against the power ratios and the drop limit, from the runs of one build.
-
-The shares of the targets come from `make check-power-ratio`, which runs the
+`make check-power-ratio` measures the same shares its own way: it runs the
 bench's three windows on the gate-level netlists of the core and all eight
-tiles and prices the standard cells alone at TT (`core_signoff_6`):
-
-| Run | Standard cells | Share |
-|---|---|---|
-| `workload` (full load) | 54.72 mW | 100% |
-| `load10` | 13.42 mW | 24.5% |
-| `idle` | 4.82 mW | 8.8% |
+tiles and prices the standard cells alone at TT. On this pair it read idle
+4.82 mW (8.8%) and 10% load 13.52 mW (24.7%) of 54.72 mW at full load.
 
 ## Closed and open
 
@@ -126,52 +107,46 @@ Closed:
   the RTL and on both final netlists. The tile has a bench of its own, which
   asserts that its root clock gate is closed whenever the tile is idle and
   catches both tile mutants that the core's bench missed.
-- The tile: routed to GDS and passed its whole sign-off run (SIGNOFF PASS,
-  `runs/tile_route_4.rst`), with its drop at 0.450% and no slew miss. A clean
-  rebuild at `f99850c` gave the same layout figure for figure and passed
-  again (`runs/rebuild_1.rst`).
-- The core: routed to GDS with eight tiles, a tile clock tree of its own and
-  the core's tree balanced against the tiles' insertion, and passed its
-  whole sign-off run (SIGNOFF PASS, `runs/core_signoff_6.rst`): setup
-  +33.6 ps, hold +6.4 ps, drop 1.49% (VSS) and 1.26% (VDD), DRC, LVS and
-  routing clean.
-- Own checks on those layouts that pass: the clock levels, the power ratios,
-  the SLVT share, clock gating, macro enables, scan shift through every chain
-  of both final netlists, and the four-state reset simulation.
-- The review of the flat figures: sign-off's setup on the `spike_out_ready`
-  path is right, and the flat script had counted the port budgets from a
-  tile register; the 48,817 unconstrained shift endpoints came from the
-  kit's clock-gate Liberty; core hold at FF is limited by clock skew in both
-  analyses (`runs/core_signoff_6.rst`).
-- At idle and 10% load, the core counts each tile at the power of the
-  tile's own run of the same window.
-- A metal-level ECO stage at the core (`scripts/eco_route.tcl`, after the
-  flavour swaps of `scripts/eco.tcl` at both levels, and a last round of
-  those swaps on the wires that its routing drew).
-- Hand-off views of both levels (GDS, LEF, Liberty and SPEF for each
-  corner, netlist, SDC) are built by `make`.
+- The tile of the clean run at `33802ca`: routed to GDS, whole sign-off run
+  SIGNOFF PASS with 28 checks passed (`runs/runtime_1.rst`).
+- The core of `core_signoff_7` on that tile: routed to GDS, whole sign-off
+  run SIGNOFF PASS with 30 checks passed (`runs/core_signoff_7.rst`), setup
+  +32.0 ps, hold +8.7 ps, drop 1.49% (VSS) and 1.26% (VDD), DRC, LVS and
+  routing clean. Earlier pairs (`tile_route_4` with `core_signoff_6`) passed
+  too.
+- Own checks on that pair that pass: the clock levels, the power ratios,
+  the SLVT share, clock gating, macro enables, scan shift through both tile
+  chains, the four-state reset simulation, and the power and drop table of
+  the six runs. The core's chains were traced in its final netlist, but the
+  shift simulation through them had not finished when this was written.
+- The review of the flat figures (`runs/core_signoff_6.rst`), and the tile
+  inputs' slew, which the views' 320 ps input limit closed on
+  `core_signoff_7`.
 
 Open:
-- Flat timing fails on the signed-off core layout: 97 pins inside the tiles
-  are over 320 ps at SS (worst 791.5 ps), on nets from the core into tile
-  inputs that sign-off never judged, since the tile's views had no input slew
-  limit. The views now carry 320 ps on every input, so the core's repair
-  sees those nets, but no core layout has been built with them yet.
-- `make signoff` has not completed as one invocation from a clean checkout,
-  and the specification wants it within five hours on this machine. A clean
-  run at `33802ca`, at 14 threads with the sign-off runs beside the flow,
-  had the tile's views after 146 minutes, 120 of them in detailed routing,
-  and stopped when the tile's sign-off failed only its record, since the
-  new tile's cell area differed by 2.7% from the recorded one. That tile has
-  since been recorded, so a rebuild of it passes. The core must likewise be
-  built and recorded once on the new tile before a clean run can pass at
-  the core. On that tile the core's hold repair after the tree put in 2,560
-  buffers against 1,490, for reasons not yet found (`runs/runtime_1.rst`).
-  The three detailed routings still make most of the time, each pass with a
-  large fixed cost whose cause was not found. Fewer hold buffers and cell
-  padding did not lower the tile's routing violations, and an ECO that
-  routes only the changed nets stopped on a pin without access point
-  (DRT-1231).
+- Flat timing fails on one pin of `core_signoff_7`: the `scan_out[11]` port
+  reads 333.1 ps at SS against 320 ps, which sign-off's own slew check does
+  not report (worst 303.0 ps); why the two differ was not found. Flat hold
+  at FF is +0.2 ps, so its margin is small. Listed in `signoff/pending`.
+- `make signoff` has not completed as one invocation from a clean checkout.
+  Every stage of it has now run once on this machine, at `33802ca` and at 14
+  threads, and together they take about seven hours (`runs/runtime_2.rst`):
+  the tile to its views 146 minutes, the core to global route 44, its
+  detailed routing 100, its ECO stage 96 (88 of them routing every net
+  again, for hold that lay under the stage's 10 ps margin), and its sign-off
+  run 53. That is beyond the specification's five hours and beyond what a
+  session of this machine holds before it lands. The router spends most of
+  each pass setting up its cost grid around existing wires and fixed shapes
+  (87% in a later pass of the core). Routing only the changed nets in the
+  ECO, an even tile placement and SRAM clock leaves chosen by arrival were
+  tried and dropped. What remains to try is a hold margin ahead of the
+  core's routing that leaves the ECO nothing to route, and a leaf of its own
+  for each SRAM clock, each of which changes the layouts, so both levels must
+  be built and recorded again before a clean run can pass its record check.
+- The core's hold repair after its tree put in 2,560 buffers against 1,490
+  in `core_signoff_6`. The crossbar's clock hangs on a leaf whose input wire
+  runs 133 um from its parent, which clocks it about 89 ps later and sends
+  the repair to its 256 write-data pins (`runs/runtime_2.rst`).
 - Core mutant 100 (`update_valid` stuck at 1 in tile 0) survives the core's
   draw. The tile's bench catches the same change in a patched copy, but the
   core's draw runs only the core's bench, which may only watch the core's
@@ -179,10 +154,7 @@ Open:
 - The bench's runs take 70 to 75 s in sign-off on this machine, above
   sign-off's 40 s guide, because every AHB access crosses a four-phase
   handshake. Sign-off notes it and passes.
-- Core hold at FF is +6.4 ps with the tiles' views and +2.5 ps flat, so the
-  margin that holds the flat result is small.
-- The idle and 10% load core runs with each tile at its own power were made
-  with `--only power,ir` on `core_signoff_6`, not in a whole `make signoff`.
+- Release 1.0 is not named, since it rests on the clean run.
 
 ## Tools
 
@@ -202,8 +174,8 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` at both l
 beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
-both levels, and the four-state reset simulation. It passed in about 14 minutes
-from a clean clone of `c2e5bf5` with an empty HOME on this machine's 15 cores.
+both levels, and the four-state reset simulation. It passed in about 16 minutes
+from a clean clone of `8a819e0` with an empty HOME on this machine's 15 cores.
 
 Everything else runs outside CI:
 
@@ -219,7 +191,10 @@ Each stage is redone only when the content of its inputs changes, and
 detailed routing repeats its result only at a fixed count. `make signoff`
 runs five jobs side by side: the tile's sign-off beside the core's flow, the
 scan flushes and the load runs beside the sign-off runs, and the own checks
-beside each other. Where its time goes is in `runs/runtime_1.rst`.
+beside each other. The jobs off the critical path run at `nice -n 10`, and a
+failed job stops only what waits on it, so the core is still built when the
+tile's sign-off fails. Where its time goes is in `runs/runtime_1.rst` and
+`runs/runtime_2.rst`.
 Sign-off of one level, or some of its checks, into a folder of its own:
 
     signoff run signoff/nsc_tile.toml --only power,ir -D load_run=test=idle \
