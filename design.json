@@ -47,7 +47,7 @@
       "+test=fabric_reset",
       "+test=access_gap",
       "+test=disabled",
-      "+test=tick_load"
+      "+test=tick_load,reset_clear"
     ]
   },
   "spec": "doc/interface.rst",

@@ -502,7 +502,12 @@ Run               Exercises
 ``access_gap``    table accesses with ticks back to back
 ``disabled``      spikes and ticks with ``CTRL.ENABLE`` at 0
 ``tick_load``     tick number load after a core reset alone
+``reset_clear``   ticks during the slot clear after a core reset alone
 ================  ==============================================================
+
+The sign-off command takes at most twelve runs, so ``tick_load`` and
+``reset_clear`` run one after the other in one simulation
+(``+test=tick_load,reset_clear``), each from its own reset.
 
 The tile has a bench of its own with one run, ``root_gate``. It drives
 ``nsc_tile`` at its ports, checks every answer against a model of the 32

@@ -172,9 +172,13 @@ class NscModel:
         return "pending_skip"
 
     def _read_slot(self, tick):
+        self.reference = tick
+        # A read during the slot clear after a core reset finds its slot empty. Spikes that the model has accepted
+        # meanwhile are still waiting on the link, so the read leaves them in the ring.
+        if not self.ready:
+            return 0
         word = self.ring[tick]
         self.ring[tick] = 0
-        self.reference = tick
         return word
 
     def _skip(self, tick):

@@ -84,6 +84,7 @@ module nsc_sequencer
   logic       read_start;
   logic       read_force;
   logic       read_processed;
+  logic       read_blank;
   logic       pending;
   logic       pending_force;
   logic       served;
@@ -220,6 +221,7 @@ module nsc_sequencer
       read_start     <= 1'b0;
       read_force     <= 1'b0;
       read_processed <= 1'b0;
+      read_blank     <= 1'b0;
       reference      <= '0;
       status_loaded  <= 1'b0;
     end else begin
@@ -233,8 +235,11 @@ module nsc_sequencer
         read_start <= 1'b1;
         read_force <= pending_force;
       end
+      // A slot read before the clear after reset is done may return a word
+      // from before the reset, so its data counts as empty.
       if (read_valid) begin
         read_processed <= processed_now;
+        read_blank     <= ~cleared;
         reference      <= read_slot;
         if (read_force) begin
           status_loaded <= 1'b1;
@@ -245,7 +250,7 @@ module nsc_sequencer
 
   assign read_valid  = read_phase == 2'd2;
   assign skip        = read_valid & ~processed_now;
-  assign count_valid = read_phase == 2'd3 & ~read_processed;
+  assign count_valid = read_phase == 2'd3 & ~read_processed & ~read_blank;
   assign clear_valid = ~cleared | read_phase == 2'd3;
   assign clear_slot  = cleared ? read_slot : clear_index;
   assign ready_next  = (cleared | clear_index == 6'd63) & read_phase_next != 2'd1 & read_phase_next != 2'd2;
@@ -314,7 +319,7 @@ module nsc_sequencer
       if (rst) begin
         byte_busy[b] <= 1'b0;
       end else if (active_load) begin
-        byte_busy[b] <= |read_data[8*b +: 8];
+        byte_busy[b] <= ~read_blank & |read_data[8*b +: 8];
       end else if (taken[b]) begin
         byte_busy[b] <= byte_more[b];
       end

@@ -125,3 +125,8 @@ says = "RESET_X FAIL"
 [[fault]]
 patch = "tests/faults/skipped_reference.patch"
 fails = "bench"
+
+# A tick during the scheduler clear after a core reset must find its slot empty.
+[[fault]]
+patch = "tests/faults/clear_read.patch"
+fails = "bench"

@@ -41,6 +41,8 @@ module nsc_core_tb;
   localparam int RESET_DURING      = 9;
   localparam int RESET_CORE        = 10;
   localparam int COMPLEMENT        = 11;
+  localparam int RETRY_ERROR       = 12;
+  localparam int IN_CLEAR          = 13;
   localparam int CAPTURE           = 15;
 
   // REGISTERS
@@ -59,6 +61,12 @@ module nsc_core_tb;
   localparam real REGISTER_BOUND_NS = 40 * FAB_PERIOD;
   localparam int  GAP_BOUND_CORE    = 330;
   localparam int  GAP_BOUND_FAB     = 16;
+
+  // The latest tick_in after the rise of core_rst_n whose slot read still falls in the 64-cycle slot clear. The
+  // read follows tick_in by up to 12 cycles.
+  localparam int CLEAR_TICK_LATEST = 52;
+  localparam int TICK_SPACING      = 16;
+  localparam int RETRY_LIMIT       = 64;
 
   typedef struct packed {
     logic [7:0]  op;
@@ -146,12 +154,14 @@ module nsc_core_tb;
 
   // STATE
   string test = "workload";
+  string scripts [$];
   logic [191:0] events [EVENTS];
   logic [95:0]  expected [PACKETS];
   longint cycle = 0;
   int errors = 0;
   int ticks_issued = 0;
   int ticks_since_reset = 0;
+  longint last_tick_cycle = -1000;
   longint tick_issue_cycle [PACKETS];
   logic noise = 1'b0;
   int ready_mode = 1;
@@ -207,6 +217,7 @@ module nsc_core_tb;
   int accesses_done = 0;
   int access_number = 0;
   logic [31:0] captured [8];
+  int retries = 0;
   int idle_check_hold = 0;
   logic trace_ahb = 1'b0;
   logic keep_going = 1'b0;
@@ -591,7 +602,23 @@ module nsc_core_tb;
           if (response_now && !error_first) begin
             fail("ERROR response without its first cycle");
           end
-          check_response(data_op, response_now, read_now, $realtime - data_start);
+          if (data_op.flags[RETRY_ERROR] && response_now) begin
+            retries++;
+            if (address_valid) begin
+              fail($sformatf("access %0d follows one that is repeated on ERROR", address_op.number));
+            end
+            if (retries > RETRY_LIMIT) begin
+              fail($sformatf("access %0d (%04x) got ERROR %0d times", data_op.number, data_op.address, retries));
+            end
+            ahb_queue.push_front(data_op);
+          end else begin
+            if (data_op.flags[RETRY_ERROR]) begin
+              $display("access %0d (%04x): OKAY after %0d ERROR, %0d cycles after core_rst_n rose", data_op.number,
+                       data_op.address, retries, core_since_rise);
+              retries = 0;
+            end
+            check_response(data_op, response_now, read_now, $realtime - data_start);
+          end
           data_valid = 1'b0;
           error_first = 1'b0;
           accesses_done++;
@@ -693,7 +720,17 @@ module nsc_core_tb;
   endtask
 
   // DISPATCHER
-  task automatic tick_pulse();
+  task automatic tick_pulse(input logic [15:0] flags);
+    if (cycle - last_tick_cycle < TICK_SPACING) begin
+      fail($sformatf("tick_in %0d cycles after the one before", cycle - last_tick_cycle));
+    end
+    if (flags[IN_CLEAR]) begin
+      if (!core_reset_acted || core_rst_n !== 1'b1 || core_since_rise > CLEAR_TICK_LATEST || spike_in_ready !== 1'b0) begin
+        fail($sformatf("tick_in for the slot clear comes %0d cycles after core_rst_n rose", core_since_rise));
+      end
+      $display("tick_in %0d cycles after core_rst_n rose, in the slot clear", core_since_rise);
+    end
+    last_tick_cycle = cycle;
     tick_in <= 1'b1;
     ticks_issued++;
     ticks_since_reset++;
@@ -915,7 +952,7 @@ module nsc_core_tb;
     end
   endtask
 
-  task automatic finish_run();
+  task automatic finish_script();
     wait_ahb();
     wait_packets(20000);
     for (int tile = 0; tile < 8; tile++) begin
@@ -928,6 +965,9 @@ module nsc_core_tb;
     end
     repeat (20) @(posedge core_clk);
     $display("%0d packets checked, %0d spikes sent, %0d accesses, %0d ticks", packets_taken, spikes_taken, accesses_done, ticks_issued);
+  endtask
+
+  task automatic finish_run();
     if (delay_one_late + delay_one_in_time > 0) begin
       $display("delay 1: %0d packets late at a receiver in step, %0d in time", delay_one_late, delay_one_in_time);
     end
@@ -937,8 +977,37 @@ module nsc_core_tb;
     $finish;
   endtask
 
-  initial begin
+  // SCRIPTS
+  task automatic load_script(input string name);
     string path;
+    test = name;
+    path = {"tests/cases/", test, ".events.hex"};
+    $readmemh(path, events);
+    path = {"tests/cases/", test, ".packets.hex"};
+    $readmemh(path, expected);
+    for (int tile = 0; tile < 8; tile++) begin
+      tile_count[tile] = 0;
+      tile_head[tile] = 0;
+    end
+    packets_expected = 0;
+    packets_taken = 0;
+    spikes_taken = 0;
+    accesses_done = 0;
+    ticks_issued = 0;
+    for (int i = 0; i < PACKETS; i++) begin
+      if (expected[i] === {96{1'b1}} || $isunknown(expected[i])) begin
+        break;
+      end
+      tile_entries[int'(expected[i][63:56]) / 32][tile_count[int'(expected[i][63:56]) / 32]] = i;
+      tile_count[int'(expected[i][63:56]) / 32]++;
+      packets_expected++;
+    end
+    $display("%s: %0d packets expected", test, packets_expected);
+  endtask
+
+  initial begin
+    string list;
+    int start;
     int index;
     logic [191:0] word;
     logic [7:0] op;
@@ -950,28 +1019,21 @@ module nsc_core_tb;
     foreach (captured[i]) begin
       captured[i] = '0;
     end
-    for (int tile = 0; tile < 8; tile++) begin
-      tile_count[tile] = 0;
-      tile_head[tile] = 0;
-    end
     trace_ahb = $test$plusargs("trace_ahb");
     keep_going = $test$plusargs("keep_going");
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
+
+    // +test=first,second runs the scripts one after the other, each from its own reset
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
     end
-    path = {"tests/cases/", test, ".events.hex"};
-    $readmemh(path, events);
-    path = {"tests/cases/", test, ".packets.hex"};
-    $readmemh(path, expected);
-    for (int i = 0; i < PACKETS; i++) begin
-      if (expected[i] === {96{1'b1}} || $isunknown(expected[i])) begin
-        break;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        scripts.push_back(list.substr(start, i - 1));
+        start = i + 1;
       end
-      tile_entries[int'(expected[i][63:56]) / 32][tile_count[int'(expected[i][63:56]) / 32]] = i;
-      tile_count[int'(expected[i][63:56]) / 32]++;
-      packets_expected++;
     end
-    $display("%s: %0d packets expected", test, packets_expected);
+    load_script(scripts.pop_front());
 
     @(posedge core_clk);
     index = 0;
@@ -994,10 +1056,16 @@ module nsc_core_tb;
       access.mask = word[31:0];
       case (op)
         OP_END: begin
-          finish_run();
+          finish_script();
+          if (scripts.size() == 0) begin
+            finish_run();
+          end else begin
+            load_script(scripts.pop_front());
+            index = -1;
+          end
         end
         OP_TICK: begin
-          tick_pulse();
+          tick_pulse(access.flags);
         end
         OP_SPIKE: begin
           spike_queue.push_back({1'b0, word[79:64]});

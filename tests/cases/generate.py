@@ -56,6 +56,8 @@ AFTER_CORE_RESET = 1 << 8
 RESET_DURING = 1 << 9
 RESET_CORE = 1 << 10
 COMPLEMENT = 1 << 11
+RETRY_ERROR = 1 << 12
+IN_CLEAR = 1 << 13
 CAPTURE = 1 << 15
 
 # READY MODES
@@ -71,6 +73,7 @@ READ_LATENCY = 12
 SLOT_LEAD = 12              # a pending tick's slot read ahead of the end of the tick before it
 ACCESS_HOLD = 8             # a pending tick's slot read held back for a table access in the gap
 MINIMUM_RESET = 36          # 32.7 ns holds 32 core_clk and 16 fab_clk edges
+WRITE_LEAST = 16            # a register write from its address phase to OKAY, at the least
 INFINITE = 1 << 40
 
 # Stored neuron fields and their widths
@@ -204,12 +207,15 @@ class Script:
         self.gap_access_times.append(self.now)
         access()
 
-    def barrier(self):
+    def barrier(self, least=0):
+        """Waits until every access so far has completed. least is the cycles that they surely take, which the
+        timeline counts."""
         self.emit(OP_WAIT_AHB)
+        self.now += least
 
     # TICKS
 
-    def tick(self):
+    def tick(self, flags=0):
         assert self.now - self.last_tick >= 16, "tick_in pulses closer than 16 cycles"
         for time in self.gap_access_times:
             assert self.now >= time + 60, "a gap access too close to the next tick"
@@ -222,7 +228,7 @@ class Script:
         loaded = self.model.loaded
         pending_before = self.model.pending
         outcome = self.model.tick_in(index)
-        self.emit(OP_TICK)
+        self.emit(OP_TICK, flags)
         issued = self.now
         ahead_end_low = ahead.end_low if ahead else 0
         ahead_end_high = ahead.end_high if ahead else 0
@@ -1915,7 +1921,117 @@ def tick_load():
     return s
 
 
-RUNS = [workload, idle, load10, fire_credit, tick_edge, window, backpressure, resets, fabric_reset, access_gap, disabled, tick_load]
+SLOT_AXONS = (0, 86, 3)     # axons 0, 3, ... 255, whose rows are written
+
+
+def reset_load(s, number):
+    """A core reset alone, then TICK written from the rise of core_rst_n until the write completes with OKAY, and
+    tick_in in the cycle after. The slot read of that tick falls in the slot clear."""
+    s.core_pin(0, 300)
+    s.core_reset_state()
+    s.wait(MINIMUM_RESET)
+    s.core_pin(1, 300)
+    s.write(nsc.TICK, number, RETRY_ERROR)
+    s.barrier(least=WRITE_LEAST)
+    s.wait(1)
+    assert s.tick(IN_CLEAR) == "load"
+
+
+def reset_clear():
+    s = Script("reset_clear", 13)
+    s.reset_both()
+    random_rows(s, range(0, 256, 3))
+    targets = disabled_targets(s)
+    for neuron in (5, 40, 77, 130, 201, 250):
+        targets[neuron] = nsc.target_entry(neuron, 2 + neuron % 29, True, neuron % 7, neuron % 5)
+    s.write_targets(targets)
+    s.barrier()
+
+    # Load at 61 in the clear, with slot 61 full from before the reset
+    s.write(nsc.TICK, 40)
+    s.barrier()
+    s.wait(4)
+    assert s.tick() == "load"
+    s.wait(30)
+    for tick in range(41, 73):
+        s.spike_burst(tick, SLOT_AXONS)
+    s.wait_spikes()
+    s.wait(10)
+    s.read(nsc.TICK)
+    s.read(nsc.STATUS)
+    s.barrier()
+    reset_load(s, 61)
+    s.released()
+    for address in (nsc.SKIP_SPIKES, nsc.SKIP_TICKS, nsc.TICK, nsc.STATUS, nsc.DROP_COUNT):
+        s.read(address)
+    s.barrier()
+
+    # One lap of skipped ticks finds only the spikes stored after the clear
+    s.spike_list(62, [1, 2, 200])
+    s.spike_list(10, [255])
+    s.spike_list(29, range(7, 13))
+    s.wait_spikes()
+    s.wait(10)
+    for _ in range(64):
+        s.tick()
+        s.wait(15)
+    s.wait(20)
+    s.check_counters()
+    s.read(nsc.TICK)
+    s.barrier()
+
+    # Load at 61 and a processed tick at 62 in the clear, with slot 61 empty and slot 62 full
+    for tick in range(62, 94):
+        s.spike_burst(tick, SLOT_AXONS)
+    s.wait_spikes()
+    s.wait(10)
+    reset_load(s, 61)
+    s.write(nsc.CTRL, 1)
+    s.barrier(least=WRITE_LEAST)
+    s.wait(1)
+    assert s.tick(IN_CLEAR) == "start"
+
+    # Spikes offered during the clear are taken once it is done
+    s.spike_burst(63, SLOT_AXONS)
+    s.released()
+    s.wait_spikes()
+    s.check_counters()
+    for address in (nsc.TICK, nsc.STATUS, nsc.CTRL):
+        s.read(address)
+    final_membranes(s, range(0, 256, 17))
+    s.barrier()
+    s.settle()
+
+    # Slots filled after the clear are processed as usual
+    s.write_types(random_types(s))
+    moderate_neurons(s, stride=4)
+    s.barrier()
+    s.spike_burst(0, (3, 20, 12))
+    s.spike_burst(1, (6, 10, 24))
+    s.wait_spikes()
+    s.wait(20)
+    for _ in range(3):
+        s.tick()
+        s.wait(300)
+        s.read(nsc.ROW_OPS)
+        s.read(nsc.ROW_CYCLES)
+        s.barrier()
+    s.settle()
+    final_membranes(s, range(32))
+    s.write(nsc.CTRL, 0)
+    s.barrier()
+    s.wait(10)
+    while s.model.tick != 29:
+        s.tick()
+        s.wait(15)
+    s.wait(20)
+    s.check_counters()
+    s.barrier()
+    return s
+
+
+RUNS = [workload, idle, load10, fire_credit, tick_edge, window, backpressure, resets, fabric_reset, access_gap, disabled, tick_load,
+        reset_clear]
 
 
 def main():
