@@ -153,8 +153,9 @@ Second review
      - medium-high
      - At most one waiting access is served after each tick's last sweep,
        and the pending tick's slot read is held back until it has been
-       served. The wait is bounded by about one tick (Gayal-NSC interface,
-       Table accesses and ticks).
+       served. The wait is bounded by about one tick, plus any time that a
+       sweep waits for a stalled north link (Gayal-NSC interface, Table
+       accesses and ticks).
      - bench run access_gap, passes; fault ``access_gap`` fails it
    * - 3
      - The acceptance window lets spikes into a slot that has already been

@@ -250,8 +250,9 @@ domain time to withdraw its half of the AHB crossing.
 After a core reset ``spike_in_ready`` stays low while the 64 scheduler
 slots are cleared, 64 cycles plus the reset synchronizer, and the slave
 answers ERROR until up to 8 ``fab_clk`` cycles after ``core_rst_n`` rises.
-After a fabric reset the slave answers ERROR until the second ``fab_clk``
-edge after ``fab_rst_n`` rises.
+After a fabric reset the slave answers ERROR at the first two ``fab_clk``
+edges after ``fab_rst_n`` rises, either at the third, and serves transfers
+from the fourth.
 
 After every core reset the tick number has to be loaded before the core
 stores any spike. Until then every spike packet is taken from the link,
@@ -318,8 +319,9 @@ Every transfer inserts wait states while the access crosses into the core
 and back. An access to the crossbar command, the axon types or the neurons
 also waits for the gap after a tick's last sweep. Under full load that is
 at most about one tick, 300 ``core_clk`` cycles (273 ns, about 137
-``fab_clk`` cycles), plus the crossing. The bus master and any watchdog on
-the fabric must allow for that many wait states.
+``fab_clk`` cycles), plus the crossing. A north-link stall that makes a
+sweep wait adds its own length. The bus master and any watchdog on the
+fabric must allow for that many wait states.
 
 Scan
 ----

@@ -104,12 +104,13 @@ of three ways:
   axons are integrated, its neurons are swept, and fired neurons send
   packets.
 - It is skipped when ``CTRL.ENABLE`` is 0 at its slot read. Its slot is
-  read and cleared at once, and its spikes are counted in ``SKIP_SPIKES``
-  and the tick in ``SKIP_TICKS``.
+  read and cleared without integration, and its spikes are counted in
+  ``SKIP_SPIKES`` and the tick in ``SKIP_TICKS``.
 - It is skipped when a further ``tick_in`` arrives while it is still
   pending (waiting for the tick in progress). It is counted in the same way.
 
-At most one tick is in progress and at most one is pending. A pending tick
+At most one tick is in progress and at most one is pending. A ``tick_in``
+that finds a tick in progress is pending whatever ENABLE is. A pending tick
 starts so that its first row follows the last sweep operation of the tick in
 progress, so its slot read comes a few cycles before that sweep ends. A
 waiting table access goes first (see Table accesses and ticks).
@@ -176,8 +177,13 @@ delivered under full load, as long as ``tick_in`` comes no faster than a
 fully loaded tick (288 cycles apart). A delay of 0 is never delivered.
 
 Each tile holds two fired vectors. A sweep needs a vector that has drained.
-When the north link stalls long enough for both vectors of a tile to hold
-undrained neurons, the next sweep waits. Ticks that arrive meanwhile are
+At most seven fired neurons of a tile have left its vectors without having
+reached ``spike_out_data``. Three of them are held between the tile's
+output register and its three-entry buffer in the north spine, which the
+tile's three credits bound, one in the drain register ahead of the target
+table, and three in the table read and the skid buffer behind a stalled
+``spike_out_data``. When the north link stalls long enough for both vectors
+of a tile to hold undrained neurons, the next sweep waits. Ticks that arrive meanwhile are
 pending or skipped as above, and the tick number keeps following
 ``tick_in``.
 
@@ -211,8 +217,9 @@ The slave answers with the two-cycle ERROR response (``ahb_hresp`` high,
 - the address is not in the map below, or is marked reserved;
 - the core is in reset as seen in the fabric domain, which holds until up
   to 8 ``fab_clk`` cycles after ``core_rst_n`` rises;
-- the fabric domain itself is still in reset, which holds until the second
-  ``fab_clk`` edge after ``fab_rst_n`` rises.
+- the fabric domain itself is still in reset. A transfer gets ERROR at the
+  first two ``fab_clk`` edges after ``fab_rst_n`` rises, either at the
+  third, and is served from the fourth.
 
 Writes to read-only registers are ignored and complete with OKAY.
 ``ahb_htrans`` IDLE and BUSY transfers complete at once with OKAY and no
@@ -227,7 +234,8 @@ Address   Name          Kind  Contents
 0x0000    CTRL          rw    [0] ENABLE; reset 0
 0x0004    STATUS        ro    [0] READY: slot clear after reset done;
                               [1] ACTIVE: a tick is in progress;
-                              [2] PENDING: a tick is pending;
+                              [2] PENDING: a tick is waiting for its slot
+                              read;
                               [3] LOADED: a tick number has been loaded
 0x0008    TICK          rw    read: [5:0] ``N``, [8] load waiting;
                               write: [5:0] the number for the next
@@ -262,8 +270,11 @@ counted.
 ``TICK_CYCLES`` keeps the largest value since it was cleared. Signed fields
 read back sign-extended to 32 bits, and a write takes the low bits of the
 word. Unused register bits read 0. The crossbar rows and target entries are
-not cleared by any reset. Neuron fields, axon types, counters, ``CTRL`` and
-the staging register are cleared by a core reset.
+not cleared by any reset. Neuron fields, axon types, counters, ``ROW_OPS``,
+``ROW_CYCLES``, ``XBAR_CMD``, ``CTRL`` and the staging register are cleared
+by a core reset. A tick's figure enters ``TICK_CYCLES`` when its sweep
+starts, and ``ROW_OPS`` and ``ROW_CYCLES`` take a tick's figures when its
+walk ends.
 
 Target entry:
 
@@ -284,9 +295,11 @@ Loading the tick number
 A write to ``TICK`` arms a load with the written number. The next
 ``tick_in`` that finds ``CTRL.ENABLE`` at 0 sets ``N`` to that number in
 place of ``N + 1``, reads and clears slot ``N`` as a skipped tick, marks the
-tick number as loaded, and disarms the load. While ENABLE is 1 an armed
-load waits. A second write before the load takes effect replaces the
-number. After a core reset every spike packet is dropped until a load has
+tick number as loaded, and disarms the load. The load's tick is skipped even
+if ENABLE is 1 again at its slot read. While ENABLE is 1 an armed load
+waits. A second write before the load takes effect replaces the number.
+Write ``TICK`` only while LOADED is 0. A load while LOADED is 1 leaves the
+stored spikes in their slots. After a core reset every spike packet is dropped until a load has
 taken effect, so a core that was reset alone never stores spikes against a
 tick number that differs from the mesh.
 
@@ -304,7 +317,8 @@ its last sweep. At most one waiting access is served between two ticks, and
 the pending tick's slot read is held back until it has been served (at most
 8 cycles). An access therefore waits at most about one tick, 300
 ``core_clk`` cycles, plus the crossing, even under full load with ticks back
-to back. Each access served that way delays the pending tick by up to 8
+to back. A sweep that waits for a stalled north link holds a waiting access
+for as long. Each access served that way delays the pending tick by up to 8
 cycles, so with ``tick_in`` as fast as fully loaded ticks a steady stream of
 such accesses can make the core fall behind, and a later tick is then
 skipped as a pending one. ``XBAR_STAGE``, ``TARGET`` and the registers do not wait for a gap.
@@ -335,18 +349,26 @@ Event               Result
 ==================  ==========================================================
 ``core_rst_n`` low  Neurons, axon types, counters, ``CTRL``, tick state,
 alone               fired vectors and staging are cleared. Packets in the
-                    tiles and the north spine are lost. ``spike_out_valid``
-                    and ``spike_in_ready`` are low. After reset the scheduler
-                    is cleared (64 cycles) before ``spike_in_ready`` rises.
-                    The crossbar and the target table keep their contents.
-                    An AHB access that is waiting completes with ERROR, and
-                    may or may not have taken effect. Accesses that start
-                    while the core is in reset, as seen in the fabric
-                    domain, get ERROR.
+                    tiles and the north spine are lost. ``spike_in_ready``
+                    and ``spike_out_valid`` are low from the fifth
+                    ``core_clk`` edge after ``core_rst_n`` falls, or the
+                    sixth when it falls close to an edge, and a packet
+                    taken before then is lost with the reset. After reset
+                    the scheduler is cleared (64 cycles) before
+                    ``spike_in_ready`` rises. A ``tick_in`` during the clear
+                    is handled as any other, and its slot reads empty. The
+                    crossbar and the target table keep their contents. An
+                    AHB access that is waiting completes with ERROR, and may
+                    or may not have taken effect. An access that completes
+                    before the reset reaches the fabric domain completes
+                    normally. Accesses that start while the core is in
+                    reset, as seen in the fabric domain, get ERROR.
 ``fab_rst_n`` low   The AHB-Lite slave and the fabric half of the crossing
 alone               are reset. Ticks, spikes and packets go on undisturbed.
                     An access that was in progress may or may not have
-                    taken effect, and never takes effect later. Its
+                    taken effect, and never takes effect later. A cut
+                    ``XBAR_CMD`` write can show its command in
+                    ``XBAR_CMD`` without its row access. Its
                     response is not given, and the same holds for a
                     transfer that starts in the two ``fab_clk`` cycles
                     before the reset synchronizer has acted. Later
@@ -386,6 +408,12 @@ or tiles                               ticks back to back, one access is
                                        served per tick.
 Sweep and two undrained vectors        The sweep waits for a vector.
 Two spikes for one axon and tick       One bit, one integration.
+Register read and a change of that     The value before or after the change.
+register (``STATUS``, ``TICK``, a
+counter)
+Table access and a ``tick_in`` that    The access goes wholly before or
+reach the core close together          wholly after that tick, and which is
+                                       free.
 =====================================  =======================================
 
 Tile port
@@ -424,16 +452,20 @@ The rules of the tile port:
 - ``south_wake`` is high from at least two cycles before the first
   operation until the last operation has been sent.
 - A sweep is 32 SWEEP operations in consecutive cycles, for neurons 0 to 31
-  in order, all with the same tick. It is sent only while ``north_busy``, as
-  seen by the core, is low, and no sooner than 8 cycles after the end of
-  the previous sweep, so that ``north_busy`` has caught up.
+  in order, all with the same tick. It is sent only after ``north_busy``
+  has been low in a cycle at least 8 cycles after the end of the previous
+  sweep, so that ``north_busy`` has caught up.
 - The tile starts with three credits and sends a fired neuron only while it
   holds one. The core returns one credit for each entry it takes from its
   three-entry buffer for the tile.
 - A READ offered in cycle *n* answers with one ``north_read_valid`` pulse
-  in cycle *n* + 2.
+  in cycle *n* + 2. A READ fewer than 4 cycles after a ROW, SWEEP or WRITE
+  of the same neuron returns the value before or after it. A READ of field
+  7 returns a free value.
 - ``rst`` is registered at the edge like every input, so the tile takes no
-  operation while ``rst`` is high or in the cycle after it falls.
+  operation while ``rst`` is high or in the cycle after it falls. The tile
+  takes a ``rst`` pulse of at least 2 cycles, since its fields are written
+  with zero in the second, and the core holds it for at least 31 cycles.
 - A WRITE to field 6 (MEMBRANE) or field 7 has no effect, as at the
   ``NEURON`` registers.
 - The tile's root clock gate stays open while any operation, fired neuron,
