@@ -16,7 +16,7 @@ SIGNOFF_JOBS := 5
 BESIDE := nice -n 10
 signoff:
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-tile signoff-core signoff-own signoff-load power-table \
-	  check-scan check-reset-x check-gating
+	  check-scan check-reset-x check-gating check-floorplan
 
 signoff-tile: tile-views
 	$(BESIDE) signoff run signoff/nsc_tile.toml
@@ -57,6 +57,16 @@ test:
 # Share of flops behind a clock gate, over the placed tile and core
 check-gating: tile-place core-place
 	openroad -python -exit scripts/check_gating.py $(TILE_RESULTS)/3_place.odb $(CORE_RESULTS)/3_place.odb
+
+# Floorplan, pin, layer and scan targets of the core, on its placed and its final layout
+.PHONY: check-floorplan check-floorplan-placed check-floorplan-final
+check-floorplan: check-floorplan-placed check-floorplan-final
+
+check-floorplan-placed: core-place
+	openroad -python -exit scripts/check_floorplan.py core $(CORE_RESULTS)/3_place.odb --config flow/nsc_core/config.mk
+
+check-floorplan-final: core-final
+	openroad -python -exit scripts/check_floorplan.py core $(CORE_RESULTS)/6_final.odb --config flow/nsc_core/config.mk
 
 # Scan shift through every chain of the final netlists, traced and simulated: the tile's two, then
 # the core's seventeen, sixteen of which pass through the tiles

@@ -13,8 +13,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have only a typical view, so they get 10%. The tile has slow and fast views,
-# written with its own derates, and takes the common 5%.
+# The SRAM macros have only a typical view, so they get 10%. The tile's views carry its own 5% in
+# their setup and hold arcs, and their clock-to-output arcs take the common 5% here.
 foreach name {fakeram7_256x256 fakeram7_256x32 fakeregfile_64x64} {
   set views [get_lib_cells -quiet */$name]
   if {[llength $views]} {
