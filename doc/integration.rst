@@ -50,6 +50,19 @@ another corner's clock to output, and from the functional SDC without its
 into every arc. Each view carries the clock insertion of its level as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` (see Clocks).
 
+The setup and hold arcs of every input carry the level's own 5% OCV, since
+``write_timing_model`` leaves the derates out and a derate at the level
+above never reaches a check arc. The clock-to-output arcs carry no derate,
+so the level above applies its own. In the fast view they follow the early
+analysis, which hold above needs, and in the slow and typical views the
+late analysis, which setup needs. At SS the level above therefore times
+hold on a path launched inside a level from its late arrival, which lies
+after the gates' early arrival by the spread between the two analyses (the
+capacitance ranges of the cell pins). On the tile's outputs that spread is
+18.9 to 37.8 ps at SS, so the core's hold figure at SS is optimistic by up
+to about 36 ps on paths out of the tiles, and flat timing is the check of
+those paths.
+
 Every input of every Liberty view now has a ``max_transition`` of 320 ps,
 the limit that the cells inside each level are held to. The views of
 ``tile_route_4`` and ``core_signoff_6`` were written before that change and
