@@ -85,6 +85,7 @@ module nsc_sequencer
   logic       read_force;
   logic       read_processed;
   logic       read_blank;
+  logic       read_now;
   logic       pending;
   logic       pending_force;
   logic       served;
@@ -235,9 +236,10 @@ module nsc_sequencer
         read_start <= 1'b1;
         read_force <= pending_force;
       end
-      // A slot read before the clear after reset is done may return a word
-      // from before the reset, so its data counts as empty.
-      if (read_valid) begin
+      // During the clear after reset a slot may still hold its word from
+      // before the reset, so a read then leaves the macros idle and its data
+      // counts as empty.
+      if (read_now) begin
         read_processed <= processed_now;
         read_blank     <= ~cleared;
         reference      <= read_slot;
@@ -248,8 +250,9 @@ module nsc_sequencer
     end
   end
 
-  assign read_valid  = read_phase == 2'd2;
-  assign skip        = read_valid & ~processed_now;
+  assign read_now    = read_phase == 2'd2;
+  assign read_valid  = read_now & cleared;
+  assign skip        = read_now & ~processed_now;
   assign count_valid = read_phase == 2'd3 & ~read_processed & ~read_blank;
   assign clear_valid = ~cleared | read_phase == 2'd3;
   assign clear_slot  = cleared ? read_slot : clear_index;
@@ -401,7 +404,7 @@ module nsc_sequencer
   logic        timer_clk;
   logic        timer_start;
 
-  assign timer_start = read_valid & processed_now;
+  assign timer_start = read_now & processed_now;
 
   nsc_clock_gate timer_gate (
     .clk         (clk),

@@ -99,6 +99,25 @@ for {set round 0} {$round < 3} {incr round} {
 }
 utl::info FLW 944 "ECO: $swapped drivers swapped for slew and load."
 
+# CLOCK PIN SLEW
+# Sign-off holds every register clock pin to 60 ps of slew at TT, a corner that the flow does
+# not time. On the routed core the TT slew of those pins was 0.89 of the SS slew, so the driver of
+# any register clock pin over 60 ps at SS moves to a faster flavour, which keeps the same layout.
+set swapped 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || ![regexp {^(SDFH|DFFH|DFFL)} [[$inst getMaster] getName]]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 60} continue
+  set driver [pin_driver [get_full_name $pin]]
+  if {$driver ne "" && $driver ne "NULL" && [swap_flavour $driver $faster]} {
+    utl::info FLW 947 [format "ECO: %s, driver of %s at %.1f ps, moves to %s." [$driver getName] \
+      [get_full_name $pin] $slew [[$driver getMaster] getName]]
+    incr swapped
+  }
+}
+utl::info FLW 948 "ECO: $swapped clock drivers swapped for clock pin slew."
+
 # SETUP
 # Cells on each failing path move to the faster flavours, a path at a time.
 set swapped 0

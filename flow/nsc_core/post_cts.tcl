@@ -487,6 +487,43 @@ dict for {name pins} $port_registers {
   }
 }
 
+# A port register that is still more than 40 ps from the mean sits on a leaf that comes late
+# behind wire buffers on a long tree net (fire_ready[0] of the fire arbiter, 113 ps late at SS
+# once routed, 120 um west of the other seven). It moves beside the leaf driver of its clock
+# domain whose output arrival lies nearest the mean, within 150 um, and hangs on that leaf.
+set mean [mean_clock_arrival core_clk slow]
+dict for {name pins} $port_registers {
+  lassign $pins iterm pin
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk slow]} continue
+  set off [expr {[sta::time_sta_ui [dict get $times core_clk slow]] - $mean}]
+  if {abs($off) <= 40} continue
+  set domain [clock_domain [$iterm getNet]]
+  if {![dict exists $leaf_nets $domain]} continue
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf [dict get $leaf_nets $domain] {
+    lassign $leaf net leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > 150 * $dbu || $net eq [$iterm getNet]} continue
+    set leaf_driver [clock_driver [lindex [$net getITerms] 0]]
+    if {$leaf_driver eq ""} continue
+    set leaf_off [expr {abs([pin_arrival [$leaf_driver findITerm Y]] - $mean)}]
+    if {$best eq "" || $leaf_off < $best_off} {
+      set best $net
+      set best_off $leaf_off
+      set best_x $leaf_x
+      set best_y $leaf_y
+    }
+  }
+  if {$best eq "" || $best_off >= abs($off) - 10} continue
+  $inst setLocation $best_x [expr {$best_y + $row_height}]
+  $iterm disconnect
+  $iterm connect $best
+  utl::info FLW 942 [format "%s, %.1f ps from the mean, moves beside the driver of %s, whose output is %.1f ps from it." \
+    $name $off [$best getName] $best_off]
+}
+
 # FAR CLOCK PINS
 # Any other register more than 50 um from the driver of its leaf goes on the nearest leaf of its
 # clock domain, with a buffer of its own if that is still far. The tree builder had left two
