@@ -527,12 +527,11 @@ The results are kept in the runs' records and the README, not here.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``962b602``. The tile's signed-off layout (run
-``tile_route_4``) is built from it, and the core's (run ``core_signoff_6``)
-from it with the three changes below. A later RTL change needs a reason
-from a report, a review or a failing test.
+The RTL is frozen at commit ``962b602``. The tile's layout of record is
+built from it, and the core's from it with the four changes below. A later
+RTL change needs a reason from a report, a review or a failing test.
 
-Three changes have been made since. The first two leave the function as it
+Four changes have been made since. The first two leave the function as it
 was, and the third leaves the value read back unchanged. The sign-off's
 comparison of the core's netlist with its RTL left 82 registers of the fire
 arbiter without a partner (run ``core_signoff_1``), because synthesis names
@@ -560,3 +559,12 @@ answer from that tile's data, and opens the gate from its own state while it
 waits for the answer. The tiles' flags only set ``read_back_valid``. The value
 held in ``window_rdata`` when an access completes is unchanged. The bench
 passes on the changed RTL.
+
+The fourth comes from a failing test. A ``tick_in`` during the scheduler
+clear that follows a core reset read its slot while the clear had not yet
+reached it, so a load into a slot that held spikes from before the reset
+counted them in ``SKIP_SPIKES``, and a processed tick integrated them. A
+slot read before the clear is done now leaves the macros idle and counts
+its data as empty, and the tick keeps its timing. The bench run
+``reset_clear`` fails without the change and passes with it, and the macro
+enable check passes on it.

@@ -39,6 +39,8 @@ tile_dens_1       33802ca  5_1_grt     +3.4     0       +15.0      0         not
 core_leaf_1       33802ca  5_1_grt     +2.0     0       +10.0      0         not    --            --
                                                                              run
 core_signoff_7    33802ca  6_final     +32.0    0       +8.7       0         0      2,681 (39%)   19,892
+rebuild_2         8c7bc89  6_final     +12.6    0       +11.6      0         0      3,447 (62%)   24,312
+core_signoff_8    c2fa18d  6_final     +15.8    0       +2.8       0         0      2,682 (39%)   19,855
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
 Records:
@@ -100,6 +102,11 @@ Records:
   clean run takes at present.
 - ``core_signoff_7.rst``: the core of the clean run, built on ``clean_1``
   to the end and signed off (SIGNOFF PASS), with the own checks on it.
+- ``core_signoff_8.rst``: both levels from an empty build on a faster
+  machine; the tile (``rebuild_2``) came out as ``clean_1`` and passed, and
+  the core, on the mended sequencer and the views with each level's own
+  OCV, failed sign-off's port skew and clock pin slew and the own macro
+  enable check, whose causes it gives.
 
 The core's area is its standard cells alone; its utilization of 39% counts
 the tiles and SRAMs too. Its TNS adds sign-off's totals over the failing
