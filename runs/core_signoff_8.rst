@@ -162,15 +162,16 @@ Gating                      PASS, 98.2% (28,729 of 29,264)
 SLVT share                  PASS, 25.1% (tile 25.9%, core 17.8%)
 Clock levels                PASS, 766.7 ps spread at SS, 523.5 ps at FF
 Reset four-state            PASS
-Tile scan                   PASS
+Scan shift, both levels     PASS, 2 tile chains and 17 core chains (16 of 1,822 to 1,825 flops, one of 90)
 Macro enables               FAIL, unused scheduler reads (above)
+Power ratio                 PASS, idle 4.92 mW (9.0%), 10% load 13.52 mW (24.6%) of 54.92 mW
 Flat timing                 FAIL, 7 pins over 320 ps (above)
 ==========================  ==========================================================
 
-Not done on this pair: the power ratio check and the power table (both
-were left behind by the failed sign-off in ``make signoff`` and run by hand
-afterwards, see ``core_signoff_9.rst``), and the core's scan flush, which
-was still simulating when the fixes went in.
+``make signoff`` left out the checks that wait on a passing core sign-off
+(flat timing, clock levels, SLVT, macro enables, power ratio and the power
+table), so they were run by hand on the same outputs. The power table
+stopped at the core's failed report, as it must.
 
 One log line was not explained: the ECO's first round printed setup at
 -1319.4 ps after its setup swaps, next to ``STA-1010`` (no common period
