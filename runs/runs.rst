@@ -41,6 +41,7 @@ core_leaf_1       33802ca  5_1_grt     +2.0     0       +10.0      0         not
 core_signoff_7    33802ca  6_final     +32.0    0       +8.7       0         0      2,681 (39%)   19,892
 rebuild_2         8c7bc89  6_final     +12.6    0       +11.6      0         0      3,447 (62%)   24,312
 core_signoff_8    c2fa18d  6_final     +15.8    0       +2.8       0         0      2,682 (39%)   19,855
+core_signoff_9    59e8cdd  6_final     +26.5    0       +1.5       0         0      2,630 (39%)   19,023
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
 Records:
@@ -107,6 +108,9 @@ Records:
   the core, on the mended sequencer and the views with each level's own
   OCV, failed sign-off's port skew and clock pin slew and the own macro
   enable check, whose causes it gives.
+- ``core_signoff_9.rst``: the core on the fixes of run 8; port skew at TT
+  and FF and two slew pins fail sign-off, and flat timing agrees with
+  sign-off at every corner.
 
 The core's area is its standard cells alone; its utilization of 39% counts
 the tiles and SRAMs too. Its TNS adds sign-off's totals over the failing

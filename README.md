@@ -9,64 +9,63 @@ at 256 synaptic updates a cycle, and neurons that fire leave as packets on the
 north link. An AHB-Lite slave on its own 500 MHz clock loads the tables. The
 design has full scan and clock gating.
 
-![Core floorplan, run core_signoff_7: eight tiles in one row, the target SRAM in the north spine, the crossbar and four scheduler SRAMs in the south spine, channels hatched, port pins in red](runs/core_floorplan_7.png)
+![Core floorplan, run core_signoff_9: eight tiles in one row, the target SRAM in the north spine, the crossbar and four scheduler SRAMs in the south spine, channels hatched, port pins in red](runs/core_floorplan_9.png)
 
-The layouts of record are the tile of the clean run at `33802ca` and the
-core of run `core_signoff_7`, which was built on that tile in the same clone
-from the same commit's flow. Both whole sign-off runs end in SIGNOFF PASS
-and hold the records in `runs/signoff.csv` (`runs/runtime_1.rst`,
-`runs/core_signoff_7.rst`). The own checks pass on them, except flat timing,
-which finds one port (`scan_out[11]`) at 333.1 ps against the 320 ps slew
-limit at SS, and the core's scan shift simulation, which had not finished
-when this was written. The 97 pins inside the tiles that failed flat timing on
-`core_signoff_6` are gone, since the tile's views now carry the slew limit
-on every input. The specification counts the design as signed off once a
-single `make signoff` from a clean checkout gives SIGNOFF PASS at both
-levels with every own check passing, within five hours on this machine.
-That run has not been made. Every stage of it has now run once, and
-together they take about seven hours (see Closed and open).
+The newest layouts are the tile of the clean run at `33802ca`, built again
+from an empty `build/` figure for figure in `core_signoff_8` (SIGNOFF PASS),
+and the core of `core_signoff_9`, built on it from `59e8cdd`. That core is
+not signed off. Its whole sign-off run passes every check but two: slew, at
+two pins 0.7 and 0.6 ps over 320 ps, and port skew, where one port register
+lies 46.5 ps from the mean at TT and 17 lie up to 50.8 ps from it at FF,
+against 45.5 ps. Both stand in `signoff/pending`, so its sign-off run now
+ends SIGNOFF OPEN. The last core that was signed off is `core_signoff_7`,
+built before the sequencer's mend and the views' fix below. From an empty
+`build/`, both levels reached the core's sign-off result in about three
+hours on this machine (`runs/core_signoff_8.rst`), so a clean
+`make signoff` fits the specification's five hours. It has not been run as
+one invocation on a layout that passes.
 
-The RTL is frozen at commit `962b602`, with three later changes: two for the
-RTL comparison that leave the function as it was, and one that opens the
+The RTL is frozen at commit `962b602`, with four later changes: two for the
+RTL comparison that leave the function as it was, one that opens the
 readback register's clock gate from the sequencer's own state after a setup
-miss (`56a9b02`; `doc/plan.rst`, RTL freeze).
+miss (`56a9b02`), and one that keeps a slot read during the scheduler clear
+after a core reset from counting or integrating spikes stored before the
+reset, and from enabling the macros (`4b845ff`, `59e8cdd`; `doc/plan.rst`,
+RTL freeze).
 
 ## Targets and results
 
-The figures below are those of the layouts of record: the tile of the clean
-run at `33802ca` (`runs/runtime_1.rst`) and the core of `core_signoff_7`,
-both built from an empty `build/` with the RTL, flow and scripts of
-`33802ca`. Later commits change only `make signoff`'s job handling, records
-and documents. Both whole sign-off runs are recorded in `runs/signoff.csv`,
-and the own checks ran on that pair.
+The tile's figures are those of the clean run at `33802ca`, which
+`core_signoff_8` built again figure for figure. The core's are those of
+`core_signoff_9` (`runs/core_signoff_9.rst`), built from `59e8cdd`; later
+commits change only records and documents.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Full tick, slot read to last sweep update | at most 300 cycles | 295 | bench `workload` |
 | Synaptic updates per cycle, full load | at least 256 | 256 | bench `workload` |
 | Bench runs (twelve, self-checking), RTL and final netlists | all pass | all pass at both levels | sign-off `bench`, `gatesim` |
-| RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.9%, tile 100% and 100% (with its own bench) | sign-off `coverage`, `core_signoff_7`, clean run |
-| Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `core_signoff_7` |
+| RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.9%, tile 100% and 100% (with its own bench) | sign-off `coverage`, `core_signoff_9`, clean run |
+| Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors: 99, `update_valid` stuck at 1 in tile 0, and 112, `ahb_slave.request_write` stuck at 0 in the read data logic) | sign-off `mutants`, `core_signoff_9` |
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the tile's own bench (29 and 19 before it) | sign-off `mutants` at `760f7d4`, `runs/mutants_2.rst` |
 | Setup at SS, tile | no negative slack | +12.6 ps (func) | clean run at `33802ca` |
 | Hold at SS and FF, tile | no negative slack | +38.1 ps at SS, +11.6 ps at FF | clean run at `33802ca` |
-| Setup at SS, core | no negative slack | +32.0 ps (func) | `core_signoff_7` |
-| Hold at SS and FF, core | no negative slack | +16.3 ps at SS, +8.7 ps at FF | `core_signoff_7` |
-| Port register skew | 5% of the period (45 ps) | tile 10.4 ps; core 23.8 ps (SS) | clean run, `core_signoff_7` |
-| Clock pin slew at TT | at most 60 ps | tile 23.4 ps; core 43.8 ps | clean run, `core_signoff_7` |
-| Slew limit (320 ps) | no pin over | tile none (worst 286.7 ps); core none in sign-off (worst 303.0 ps), but the `scan_out[11]` port at 333.1 ps at SS flat | clean run, `core_signoff_7`, `make check-flat-timing` |
-| Tile utilization | planned 58% | 61.4% after the tree and repair | `make check-clock-levels` on `core_signoff_7` |
-| SLVT share | at most 28% of cells | 25.1% of the whole core (tile 25.9%, core 17.8%) | `make check-slvt` on `core_signoff_7` |
-| Flops behind clock gates | at least 90% | 98.2% (28,729 of 29,263) | `make check-gating` (placed) on `core_signoff_7` |
-| Macro enabled only when it reads or writes | every cycle | 12 runs, no miss; no enable pin constant | `make check-macro-enable` on `core_signoff_7` |
-| Idle standard-cell power, share of full load | at most 15% | 8.8% (4.82 of 54.72 mW); 9.2% in sign-off's runs | `make check-power-ratio` on `core_signoff_7`, `runs/power_table_7.rst` |
-| 10% load standard-cell power, share of full load | at most 30% | 24.7% (13.52 of 54.72 mW); 26.0% in sign-off's runs | `make check-power-ratio` on `core_signoff_7`, `runs/power_table_7.rst` |
-| Flat timing across both levels, SS and FF, both modes | no negative slack, no unconstrained endpoint, no pin over 320 ps | FAIL: setup +32.0 ps (SS), hold +0.2 ps (FF), 0 unconstrained, 1 pin over 320 ps (`scan_out[11]`, 333.1 ps at SS) | `make check-flat-timing` on `core_signoff_7` |
-| Clock arrival over all registers of both levels | not specified | 709.3 ps spread at SS, 455.3 ps at FF | `make check-clock-levels` on `core_signoff_7` |
-| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.457% (VDD); core 1.49% (VSS), 1.26% (VDD) | clean run, `core_signoff_7` |
+| Setup at SS, core | no negative slack | +26.5 ps (func) | `core_signoff_9` |
+| Hold at SS and FF, core | no negative slack | +19.3 ps at SS, +1.5 ps at FF, the same as flat timing | `core_signoff_9`, `make check-flat-timing` |
+| Port register skew | 5% of the period (45.5 ps) | tile 10.4 ps; core FAIL: 41.1 ps at SS, 46.5 ps at TT, 50.8 ps at FF | clean run, `core_signoff_9` |
+| Clock pin slew at TT | at most 60 ps | tile 23.4 ps; core 43.5 ps | clean run, `core_signoff_9` |
+| Slew limit (320 ps) | no pin over | tile none (worst 286.7 ps); core FAIL: 2 pins at 320.7 and 320.6 ps at SS, in sign-off and flat timing alike | clean run, `core_signoff_9`, `make check-flat-timing` |
+| Tile utilization | planned 58% | 61.4% after the tree and repair | `make check-clock-levels` |
+| SLVT share | at most 28% of cells | 25.2% of the whole core (tile 25.9%, core 18.0%) | `make check-slvt` on `core_signoff_9` |
+| Flops behind clock gates | at least 90% | 98.2% (28,729 of 29,264) | `make check-gating` (placed) on `core_signoff_9` |
+| Macro enabled only when it reads or writes | every cycle | 12 runs, no miss; no enable pin constant | `make check-macro-enable` on `core_signoff_9` |
+| Idle and 10% load standard-cell power, share of full load | at most 15% and 30% | idle 4.92 mW (9.0%), 10% load 13.62 mW (24.8%) of 54.82 mW | `make check-power-ratio` on `core_signoff_9` |
+| Flat timing across both levels, SS and FF, both modes | no negative slack, no unconstrained endpoint, no pin over 320 ps | FAIL: the same 2 pins as sign-off over 320 ps at SS; setup +26.5 ps (SS), hold +19.3 ps (SS) and +1.5 ps (FF), 0 unconstrained | `make check-flat-timing` on `core_signoff_9` |
+| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.457% (VDD); core 1.49% (VSS), 1.26% (VDD) | clean run, `core_signoff_9` |
 | DRC, LVS, routing | clean | 0 router violations and DRC pass at both levels; LVS traced (ASAP7 has no deck) | sign-off |
-| Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656, shifted; core 16 chains of 1,822 to 1,825 and one of 90, traced, but its shift simulation (about an hour) had not finished when this was written; it passed on `core_signoff_6` | `make check-scan` on `core_signoff_7` |
-| No control output unknown after reset | none | none | `make check-reset-x` (RTL), in `make test` at `8a819e0` |
+| Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656; core 16 chains of 1,822 to 1,825 and one of 90; all shifted on `core_signoff_8`; on `core_signoff_9` the core's shift simulation had not finished when this was written | `make check-scan` |
+| Core floorplan: macro orientation, one tile row, channels, pin sides, layers, scan | as planned | PASS on the placed and the final database | `make check-floorplan` on `core_signoff_9` |
+| No control output unknown after reset | none | none | `make check-reset-x` (RTL) |
 
 ### Power
 
@@ -74,27 +73,19 @@ Sign-off measures power at TT over each run's window of the bench, and the
 static drop at that power. At the core each tile counts with the power of
 the tile's own run of the same window, and each SRAM with its Liberty and
 the specification's figure, so the core's totals and drops are estimates.
-These runs are those of the layouts of record (the tile's at `33802ca`, the
-core's in `core_signoff_7`), tabulated by `make power-table` in
-`runs/power_table_7.rst`:
+On `core_signoff_9` the full-load run gives 99.4 mW for the core with its
+tiles and SRAMs, and a drop of 1.49% (VSS) and 1.26% (VDD) against 1.8%.
+The tile's full-load run gives 6.02 mW and 0.457%, so the two levels drop
+at most about 1.95% against the 2.4% that the 3% limit at 1.25 times
+full-load power leaves at the workload's own power.
 
-| Run | Tile | Core total | Core standard cells | Tile VDD, VSS drop | Core VDD, VSS drop |
-|---|---|---|---|---|---|
-| `workload` (full load) | 6.02 mW | 99.3 mW | 4.70 mW | 0.457%, 0.420% | 1.262%, 1.492% |
-| `load10` | 1.30 mW | 60.1 mW | 3.39 mW | 0.287%, 0.262% | 1.246%, 1.477% |
-| `idle` | 0.236 mW | 51.2 mW | 2.98 mW | 0.284%, 0.259% | 1.243%, 1.474% |
-
-Over the whole core (its own cells and the eight tiles' standard cells),
-idle is 9.2% and 10% load 26.0% of the full-load 52.89 mW, against 15% and
-30%. The two levels together drop at most 1.911% (VSS at full load), against
-the 2.4% that the 3% limit at 1.25 times full-load power leaves at the
-workload's own power. The drop barely moves between the runs, since the
-worst point is beside a scheduler SRAM, whose power is a fixed estimate.
-
-`make check-power-ratio` measures the same shares its own way: it runs the
-bench's three windows on the gate-level netlists of the core and all eight
-tiles and prices the standard cells alone at TT. On this pair it read idle
-4.82 mW (8.8%) and 10% load 13.52 mW (24.7%) of 54.72 mW at full load.
+`make check-power-ratio` runs the bench's three windows on the gate-level
+netlists of the core and all eight tiles and prices the standard cells
+alone at TT. On the newest pair it read idle 4.92 mW (9.0%) and 10% load
+13.62 mW (24.8%) of 54.82 mW at full load, against 15% and 30%. The power
+table of the six sign-off runs (`make power-table`) stops at a core report
+that fails, so the last one is that of the signed-off pair of
+`core_signoff_7` (`runs/power_table_7.rst`: idle 9.2%, 10% load 26.0%).
 
 ## Closed and open
 
@@ -104,57 +95,61 @@ Closed:
   path (`doc/integration.rst`) and the review table, whose rows each name the
   run or test that covers them (`doc/design_review.rst`).
 - The reference model, the full RTL, and the bench, whose twelve runs pass on
-  the RTL and on both final netlists. The tile has a bench of its own, which
-  asserts that its root clock gate is closed whenever the tile is idle and
-  catches both tile mutants that the core's bench missed.
+  the RTL and on both final netlists. One run chains `tick_load` and
+  `reset_clear`, since sign-off takes at most twelve. The tile has a bench
+  of its own, which asserts that its root clock gate is closed whenever the
+  tile is idle and catches both tile mutants that the core's bench missed.
+- A `tick_in` during the scheduler clear after a core reset no longer counts
+  or integrates spikes stored before the reset, and its slot read enables no
+  macro. The bench run `reset_clear` fails on the sequencer before the mend
+  (`SKIP_SPIKES` 86 against 0, `ROW_OPS` 86 against 0), and the planted fault
+  `tests/faults/clear_read.patch` is caught by it.
+- The views carry each level's own OCV in their setup and hold arcs, and the
+  fast views take their clock-to-output arcs from the early analysis. On
+  `core_signoff_8` and `core_signoff_9` sign-off's hold at FF equals flat
+  timing's (+2.8 and +1.5 ps), where `core_signoff_7` read +8.7 against
+  +0.2 ps. The core's hand-off views had the same loss (5.6 to 13.4 ps on its
+  clock-to-output arcs at FF) and have the same mend.
+- The core's floorplan check runs in `make signoff` on the placed and the
+  final database, and passed on both databases of both runs.
 - The tile of the clean run at `33802ca`: routed to GDS, whole sign-off run
-  SIGNOFF PASS with 28 checks passed (`runs/runtime_1.rst`).
-- The core of `core_signoff_7` on that tile: routed to GDS, whole sign-off
-  run SIGNOFF PASS with 30 checks passed (`runs/core_signoff_7.rst`), setup
-  +32.0 ps, hold +8.7 ps, drop 1.49% (VSS) and 1.26% (VDD), DRC, LVS and
-  routing clean. Earlier pairs (`tile_route_4` with `core_signoff_6`) passed
-  too.
-- Own checks on that pair that pass: the clock levels, the power ratios,
-  the SLVT share, clock gating, macro enables, scan shift through both tile
-  chains, the four-state reset simulation, and the power and drop table of
-  the six runs. The core's chains were traced in its final netlist, but the
-  shift simulation through them had not finished when this was written.
-- The review of the flat figures (`runs/core_signoff_6.rst`), and the tile
-  inputs' slew, which the views' 320 ps input limit closed on
-  `core_signoff_7`.
+  SIGNOFF PASS with 29 checks passed, built again figure for figure.
+- Own checks that pass on the newest pair: the SLVT share, clock gating, macro enables, the clock levels, the power ratios, the four-state reset simulation, the core floorplan, and scan shift through all 19 chains (core chains on `core_signoff_8`).
 
 Open:
-- Flat timing fails on one pin of `core_signoff_7`: the `scan_out[11]` port
-  reads 333.1 ps at SS against 320 ps, which sign-off's own slew check does
-  not report (worst 303.0 ps); why the two differ was not found. Flat hold
-  at FF is +0.2 ps, so its margin is small. Listed in `signoff/pending`.
-- `make signoff` has not completed as one invocation from a clean checkout.
-  Every stage of it has now run once on this machine, at `33802ca` and at 14
-  threads, and together they take about seven hours (`runs/runtime_2.rst`):
-  the tile to its views 146 minutes, the core to global route 44, its
-  detailed routing 100, its ECO stage 96 (88 of them routing every net
-  again, for hold that lay under the stage's 10 ps margin), and its sign-off
-  run 53. That is beyond the specification's five hours and beyond what a
-  session of this machine holds before it lands. The router spends most of
-  each pass setting up its cost grid around existing wires and fixed shapes
-  (87% in a later pass of the core). Routing only the changed nets in the
-  ECO, an even tile placement and SRAM clock leaves chosen by arrival were
-  tried and dropped. What remains to try is a hold margin ahead of the
-  core's routing that leaves the ECO nothing to route, and a leaf of its own
-  for each SRAM clock, each of which changes the layouts, so both levels must
-  be built and recorded again before a clean run can pass its record check.
-- The core's hold repair after its tree put in 2,560 buffers against 1,490
-  in `core_signoff_6`. The crossbar's clock hangs on a leaf whose input wire
-  runs 133 um from its parent, which clocks it about 89 ps later and sends
-  the repair to its 256 write-data pins (`runs/runtime_2.rst`).
+- The core of `core_signoff_9` is not signed off. Sign-off's slew check finds
+  2 pins 0.7 and 0.6 ps over 320 ps, which the ECO's last round, which only
+  swaps flavours, could not mend. Its port skew check finds `fire_ready[0]`
+  46.5 ps from the mean at TT and 17 port registers up to 50.8 ps from it at
+  FF. The tree stage balances port registers at SS only, and why the spread
+  grows at the faster corners was not traced. Both are listed in
+  `signoff/pending`.
+- Flat timing fails on the same 2 slew pins as sign-off on `core_signoff_9`.
+  On `core_signoff_8` it also found 7 `scan_out` ports over 320 ps (up to
+  433.4 ps at `scan_out[8]`). The flat check holds every pin, ports too, to
+  320 ps, while sign-off's slew check reads the cells' Liberty limits, which
+  give a port none, and the core's SDC sets no slew limit on its ports, so
+  the flow does not buffer those nets for it either.
+- Core mutant 112 (`ahb_slave.request_write` stuck at 0 in the logic of
+  `ahb_hrdata`) survives the draw of `core_signoff_9` and needs a better
+  test.
+- At SS the slow views time hold on paths launched inside a level from the
+  late clock-to-output arrival, which on the tile lies 18.9 to 37.8 ps after
+  the early one (`doc/integration.rst`, Views). Sign-off's hold figure at SS
+  is therefore optimistic on paths out of the tiles, and flat timing is the
+  check of them.
+- `make signoff` has not run as one invocation from a clean checkout on a
+  layout that passes. On this machine it takes about three hours.
 - Core mutant 100 (`update_valid` stuck at 1 in tile 0) survives the core's
   draw. The tile's bench catches the same change in a patched copy, but the
   core's draw runs only the core's bench, which may only watch the core's
   ports.
-- The bench's runs take 70 to 75 s in sign-off on this machine, above
-  sign-off's 40 s guide, because every AHB access crosses a four-phase
-  handshake. Sign-off notes it and passes.
-- Release 1.0 is not named, since it rests on the clean run.
+- The ECO's first round printed setup at -1,319.4 ps (run 8) and -812.7 ps
+  (run 9) after its setup swaps, beside `STA-1010` (no common period between
+  the two clocks), while the next step read the database it wrote at +3.9
+  and +43.6 ps. The cause was not found.
+- Release 1.0 is not named, since it rests on a clean run that passes.
+
 
 ## Tools
 
@@ -174,8 +169,9 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` at both l
 beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
-both levels, and the four-state reset simulation. It passed in about 16 minutes
-from a clean clone of `8a819e0` with an empty HOME on this machine's 15 cores.
+both levels, and the four-state reset simulation. It passed in about 15 minutes
+from a clean clone of `d409ca8` with an empty HOME on this machine's 15 cores,
+beside a layout run.
 
 Everything else runs outside CI:
 
@@ -193,8 +189,8 @@ runs five jobs side by side: the tile's sign-off beside the core's flow, the
 scan flushes and the load runs beside the sign-off runs, and the own checks
 beside each other. The jobs off the critical path run at `nice -n 10`, and a
 failed job stops only what waits on it, so the core is still built when the
-tile's sign-off fails. Where its time goes is in `runs/runtime_1.rst` and
-`runs/runtime_2.rst`.
+tile's sign-off fails. Where its time goes is in `runs/runtime_1.rst`,
+`runs/runtime_2.rst` and `runs/core_signoff_8.rst`.
 Sign-off of one level, or some of its checks, into a folder of its own:
 
     signoff run signoff/nsc_tile.toml --only power,ir -D load_run=test=idle \
@@ -206,6 +202,7 @@ Each of the project's own checks has been seen to fail on a bad input:
 |---|---|---|
 | CI constraint check (`scripts/ci_flow.sh`) | a false path to a port that does not exist | `STA-0366 port 'no_such_port' not found`, `STA-0473 no valid objects` |
 | `scripts/check_floorplan.py` | a scan enable disconnected, `MAX_ROUTING_LAYER = M7` | `FAIL scan pins`, `FAIL top routing layer` |
+| `scripts/check_floorplan.py core` | the core's placed database with tile 3 moved 4 um east, `MAX_ROUTING_LAYER = M6` | `FAIL channel g_tile\[2\].tile: 12.75 um, ... blockage missing`, `FAIL top routing layer` |
 | `scripts/check_reset_x.sh` | `tests/faults/spike_out_valid_reset.patch` | `RESET_X FAIL: 28 cycles with an unknown control output` |
 | `scripts/check_gating.py` | the core's database alone | `FAIL gating: ... 81.3%, limit 90%` |
 | `scripts/check_scan.py` | the tile's placed netlist, before stitching; the core's netlist traced 8 buffers deep | `SCAN FAIL`, no flop on a chain; `FAIL chain 0 does not reach scan_out[0]` |
@@ -218,7 +215,7 @@ Each of the project's own checks has been seen to fail on a bad input:
 | `scripts/power_table.py` | the tile's 10% load run missing; the core's runs with each tile at its full-load power | `POWER_TABLE FAIL tile load10: ... report.json is missing`; `the core's run counts each tile at 6.03 mW, the tile's run of that window gives 1.3 mW` |
 | `scripts/stage_times.py` | a build without the tile's idle run | `STAGE_TIMES FAIL build/signoff_tile_idle/report.json is missing` |
 | the tile's bench | `update_valid` held at 1 in a copy of the RTL | `BENCH FAIL root_gate: root clock gate open in cycle 11` |
-| the bench | the six other patches in `tests/faults/` | a `BENCH FAIL` line in the run named for each case |
+| the bench | the seven other patches in `tests/faults/` | a `BENCH FAIL` line in the run named for each case |
 
 ## Layout of the repository
 
