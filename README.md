@@ -108,8 +108,9 @@ Closed:
   fast views take their clock-to-output arcs from the early analysis. On
   `core_signoff_8` and `core_signoff_9` sign-off's hold at FF equals flat
   timing's (+2.8 and +1.5 ps), where `core_signoff_7` read +8.7 against
-  +0.2 ps. The core's hand-off views had the same loss (5.6 to 13.4 ps on its
-  clock-to-output arcs at FF) and have the same mend.
+  +0.2 ps. The core's hand-off views had the same loss (4.3 to 13.6 ps on
+  their clock-to-output arcs at FF on `core_signoff_9`) and have the same
+  mend.
 - The core's floorplan check runs in `make signoff` on the placed and the
   final database, and passed on both databases of both runs.
 - The tile of the clean run at `33802ca`: routed to GDS, whole sign-off run
@@ -135,13 +136,13 @@ Open:
   test.
 - At SS the slow views time hold on paths launched inside a level from the
   late clock-to-output arrival, which on the tile lies 18.9 to 37.8 ps after
-  the early one (`doc/integration.rst`, Views). Sign-off's hold figure at SS
+  the early one (Gayal-NSC integration notes, Views). Sign-off's hold figure at SS
   is therefore optimistic on paths out of the tiles, and flat timing is the
   check of them.
 - `make signoff` has not run as one invocation from a clean checkout on a
   layout that passes. On this machine it takes about three hours.
-- Core mutant 100 (`update_valid` stuck at 1 in tile 0) survives the core's
-  draw. The tile's bench catches the same change in a patched copy, but the
+- The core mutant that holds `update_valid` at 1 in tile 0 (100 in
+  `core_signoff_7`, 99 in `core_signoff_9`) survives the core's draw. The tile's bench catches the same change in a patched copy, but the
   core's draw runs only the core's bench, which may only watch the core's
   ports.
 - The ECO's first round printed setup at -1,319.4 ps (run 8) and -812.7 ps
