@@ -20,7 +20,7 @@ The tile's ECO stage ran again, since its script changed, and swapped no
 clock driver, so its database and views stayed as they were. The core's
 stages took about as long as in run 8: synthesis to global route 16
 minutes, routing 35, the ECO 39 with every net routed again, final stage
-and views 4, and the sign-off run 27, the last two beside a CI run. The
+and views 4, and the sign-off run 27. A CI run went beside the ECO. The
 core's whole flow and sign-off took two hours. Their figures::
 
   FLW-0936 Port registers round 0: 29.7 ps from the mean at most; 16 moved, 3 delayed.
