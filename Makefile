@@ -113,6 +113,7 @@ TILE_CONFIG := flow/nsc_tile/config.mk flow/global_connect.tcl scripts/design_fi
 CORE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/nsc_core/config.mk
 CORE_RESULTS := build/nsc_core/results/asap7/nsc_core/base
 CORE_STAMPS := $(FLOW_BUILD)/nsc_core
+CORE_LOGS := build/nsc_core/logs/asap7/nsc_core/base
 CORE_RTL = $(shell python3 scripts/design_files.py design.json --top nsc_core --hardened nsc_tile)
 CORE_SDC := $(wildcard constraints/nsc_core_*.sdc)
 CORE_CONFIG := flow/nsc_core/config.mk flow/global_connect.tcl scripts/design_files.py
@@ -185,7 +186,9 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sha
 
 # ECO on the routed layout with the extracted parasitics: threshold-flavour swaps at both levels,
 # then at the core buffers and sizes for what the swaps leave, with the changed nets routed again,
-# and a last round of swaps on the new wires. The result replaces 5_route.odb.
+# and a round of swaps on the new wires. The core repeats the routing round, at most three times,
+# until it finds nothing over sign-off's limits, since a swap cannot mend a buffer that is already
+# the fastest flavour of its size. The result replaces 5_route.odb.
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.sha
 	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
@@ -308,9 +311,13 @@ $(CORE_STAMPS)/route.done: $(CORE_STAMPS)/route.sha
 $(CORE_STAMPS)/eco.done: $(CORE_STAMPS)/eco.sha
 	$(CORE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(CORE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(CORE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
-	$(CORE_ORFS) ECO_SOURCE=5_route RUN_SCRIPT=$(CURDIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_last_extract run
-	$(CORE_ORFS) ECO_SOURCE=5_route RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_last run
+	for round in 1 2 3; do \
+	  $(CORE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round run || exit 1; \
+	  grep -q FLW-0950 $(CORE_LOGS)/5_4_eco_route_$$round.log && break; \
+	  $(CORE_ORFS) ECO_SOURCE=5_route RUN_SCRIPT=$(CURDIR)/scripts/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_extract_$$round run || exit 1; \
+	  $(CORE_ORFS) ECO_SOURCE=5_route RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; \
+	done
 	touch $@
 
 $(CORE_STAMPS)/final.done: $(CORE_STAMPS)/final.sha

@@ -45,9 +45,63 @@ foreach pin [get_pins -quiet g_tile*/core_clk] {
 }
 puts "FIGURES tile clock pins at slow after routing: $arrivals"
 
-# With nothing left to mend, the flavour swaps' layout stands.
+# PORT REGISTERS
+# Sign-off holds each register on a port path within 5% of the period of the mean clock arrival,
+# at every corner. The tree stage balances them in its placement estimate at the slow corner, and
+# the extracted wires put the north spine's leaves 20 ps later than that estimate, since their
+# branch crosses the tile row on one long wire and fans out on another, and those wires' delay does
+# not scale with the cells' between corners. On core_signoff_9 that left fire_ready[0] 50.8 ps late
+# at FF. Here the offsets are read on the extracted wires at both corners.
+proc port_clock_pins {} {
+  set inputs [get_ports {spike_in_valid spike_in_data[*] tick_in spike_out_ready scan_in[*]}]
+  set outputs [get_ports {spike_in_ready spike_out_valid spike_out_data[*] scan_out[*]}]
+  set pins {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+      [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    if {[regexp {^(SDFH|DFFH|DFFL|ASYNC_DFFH)} [get_property $cell ref_name]]} {
+      foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# {pin {corner offset}}, in ps from the mean arrival of core_clk at that corner
+proc port_offsets {pins} {
+  lassign [::clock_arrival::measure core_clk] name all means
+  set offsets {}
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    if {![dict exists $times core_clk]} continue
+    dict for {corner time} [dict get $times core_clk] {
+      dict set offsets $pin $corner [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+    }
+  }
+  return $offsets
+}
+
+proc largest_offset {offsets} {
+  set largest 0
+  dict for {pin corners} $offsets {
+    dict for {corner offset} $corners {
+      set largest [expr {max($largest, abs($offset))}]
+    }
+  }
+  return $largest
+}
+
+set port_window [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+set port_pins [port_clock_pins]
+set port_spread [largest_offset [port_offsets $port_pins]]
+utl::info FLW 953 [format "ECO: %d port registers, at most %.1f ps from the mean (limit %.1f ps)." \
+  [llength $port_pins] $port_spread $port_window]
+
+# With nothing over sign-off's limits, the flavour swaps' layout stands. Repair below keeps margins,
+# but they are no reason to route again, since each routing moves the wires by as much.
 set hold_margin 10
-if {$slew_misses == 0 && $load_misses == 0 && $setup_slack >= 0 && $hold_slack >= $hold_margin} {
+if {$slew_misses == 0 && $load_misses == 0 && $setup_slack >= 0 && $hold_slack >= 0
+    && $port_spread <= $port_window} {
   utl::info FLW 950 "ECO: no cell added, the layout stays as routed."
   exit
 }
@@ -68,6 +122,62 @@ foreach net [$block getNets] {
   }
   dict set connections [$net getName] [lsort $pins]
 }
+
+# LATE PORT REGISTERS
+# A port register more than 10 ps inside the limit's edge has the buffers on its clock path sped
+# up, from its leaf driver upward: the SLVT flavour of the same size, then BUFx16f and BUFx24 in
+# SLVT. Each swap stands only if the largest offset of all port registers, at both corners, falls
+# by 1 ps, since a buffer that the rest of the tree shares moves the mean with it. On
+# core_signoff_9 eight swaps took the largest offset from 50.8 to 36.3 ps. Early port registers
+# are left to the tree stage's delay buffers, since none was more than 27 ps early once routed.
+proc clock_buffers {name levels} {
+  set pin [get_pins $name]
+  set buffers {}
+  for {set level 0} {$level < $levels} {incr level} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^BUF} [get_property $cell ref_name]]} break
+    lappend buffers [sta::sta_to_db_inst $cell]
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+  return $buffers
+}
+
+set port_target [expr {$port_window - 10}]
+set tried {}
+set swapped 0
+set offsets [port_offsets $port_pins]
+foreach pin $port_pins {
+  if {![dict exists $offsets $pin]
+      || [tcl::mathfunc::max {*}[dict values [dict get $offsets $pin]]] <= $port_target} continue
+  foreach inst [clock_buffers $pin 6] {
+    if {[dict exists $tried [$inst getName]]
+        || ![regexp {^BUF(x[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size]} continue
+    dict set tried [$inst getName] 1
+    foreach candidate [list BUF${size}_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL] {
+      set master [$inst getMaster]
+      set target [[ord::get_db] findMaster $candidate]
+      if {$target eq "NULL" || $target eq $master} continue
+      $inst swapMaster $target
+      set trial_offsets [port_offsets $port_pins]
+      set trial [largest_offset $trial_offsets]
+      if {$trial < $port_spread - 1} {
+        utl::info FLW 954 [format "ECO: %s as %s, port registers at most %.1f ps from the mean, was %.1f." \
+          [$inst getName] $candidate $trial $port_spread]
+        set port_spread $trial
+        set offsets $trial_offsets
+        incr swapped
+      } else {
+        $inst swapMaster $master
+      }
+    }
+  }
+}
+utl::info FLW 955 [format "ECO: %d clock buffers sped up; port registers at most %.1f ps from the mean." \
+  $swapped $port_spread]
 
 # DRIVERS OVER THE LIMITS
 # Each buffer or inverter that drives a pin over the slew or load limit goes up three sizes.
