@@ -208,7 +208,9 @@ A transfer starts when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are
 high on a rising edge of ``fab_clk``. Its data phase holds
 ``ahb_hreadyout`` low until the access has been done in the core clock
 domain, then completes with OKAY. Reads return the word in ``ahb_hrdata``
-in the cycle that ``ahb_hreadyout`` is high.
+in the cycle that ``ahb_hreadyout`` is high. ``ahb_hrdata`` then holds that
+word until the next read completes with OKAY. Writes, ERROR responses and
+IDLE or BUSY transfers leave it unchanged, and a fabric reset clears it to 0.
 
 The slave answers with the two-cycle ERROR response (``ahb_hresp`` high,
 ``ahb_hreadyout`` low then high) and has no effect when:
