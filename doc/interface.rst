@@ -210,7 +210,8 @@ high on a rising edge of ``fab_clk``. Its data phase holds
 domain, then completes with OKAY. Reads return the word in ``ahb_hrdata``
 in the cycle that ``ahb_hreadyout`` is high. ``ahb_hrdata`` then holds that
 word until the next read completes with OKAY. Writes, ERROR responses and
-IDLE or BUSY transfers leave it unchanged, and a fabric reset clears it to 0.
+IDLE or BUSY transfers leave it unchanged, and a fabric reset clears it to 0
+once the reset synchronizer has acted.
 
 The slave answers with the two-cycle ERROR response (``ahb_hresp`` high,
 ``ahb_hreadyout`` low then high) and has no effect when:

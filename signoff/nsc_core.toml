@@ -130,3 +130,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/clear_read.patch"
 fails = "bench"
+
+# A completed write must leave ahb_hrdata at the word of the last read.
+[[fault]]
+patch = "tests/faults/hrdata_write.patch"
+fails = "bench"

@@ -221,6 +221,8 @@ module nsc_core_tb;
   int idle_check_hold = 0;
   logic trace_ahb = 1'b0;
   logic keep_going = 1'b0;
+  logic read_phase = 1'b0;         // a read is in its data phase on the bus
+  logic [31:0] read_held = 32'd0;  // ahb_hrdata as the interface defines it
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s (cycle %0d, %0t ps)", test, message, cycle, $time);
@@ -546,6 +548,25 @@ module nsc_core_tb;
     if (idle_check_hold > 0) begin
       idle_check_hold--;
     end
+
+    // Read data hold
+    // A fabric reset reaches ahb_hrdata through the reset synchronizer, so it is compared with 0 only from the fifth
+    // edge after fab_rst_n falls. A read taken in those edges gets no response.
+    if (!fab_rst_n) begin
+      read_held = 32'd0;
+      read_phase = 1'b0;
+    end
+    if (fab_checks_on && (fab_rst_n || fab_low_edges > 4)) begin
+      if (read_phase && ready_now && !response_now) begin
+        read_held = read_now;
+      end else if (read_now !== read_held) begin
+        fail($sformatf("ahb_hrdata %08x, expected %08x from the last OKAY read or fabric reset", read_now, read_held));
+      end
+    end
+    if (ready_now) begin
+      read_phase = fab_rst_n && ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
+    end
+
     if (trace_ahb) begin
       $display("ahb %0t: sel %b trans %0d addr %04x write %b size %0d wdata %08x | readyout %b resp %b rdata %08x | a%b d%b q%0d",
                $time, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hsize, ahb_hwdata, ready_now, response_now, read_now,
