@@ -47,11 +47,11 @@ puts "FIGURES tile clock pins at slow after routing: $arrivals"
 
 # PORT REGISTERS
 # Sign-off holds each register on a port path within 5% of the period of the mean clock arrival,
-# at every corner. The tree stage balances them in its placement estimate at the slow corner, and
-# the extracted wires put the north spine's leaves 20 ps later than that estimate, since their
-# branch crosses the tile row on one long wire and fans out on another, and those wires' delay does
-# not scale with the cells' between corners. On core_signoff_9 that left fire_ready[0] 50.8 ps late
-# at FF. Here the offsets are read on the extracted wires at both corners.
+# at every corner. The tree stage balances them in its placement estimate at the slow corner, but
+# the north spine's branch crosses the tile row on one long wire and fans out on another, and the
+# extracted wires put its leaves about 20 ps later than that estimate, more so at FF, where the
+# cells are faster and the wires are not. The offsets are therefore read here on the extracted
+# wires at both corners.
 proc port_clock_pins {} {
   set inputs [get_ports {spike_in_valid spike_in_data[*] tick_in spike_out_ready scan_in[*]}]
   set outputs [get_ports {spike_in_ready spike_out_valid spike_out_data[*] scan_out[*]}]
@@ -127,9 +127,8 @@ foreach net [$block getNets] {
 # A port register more than 10 ps inside the limit's edge has the buffers on its clock path sped
 # up, from its leaf driver upward: the SLVT flavour of the same size, then BUFx16f and BUFx24 in
 # SLVT. Each swap stands only if the largest offset of all port registers, at both corners, falls
-# by 1 ps, since a buffer that the rest of the tree shares moves the mean with it. On
-# core_signoff_9 eight swaps took the largest offset from 50.8 to 36.3 ps. Early port registers
-# are left to the tree stage's delay buffers, since none was more than 27 ps early once routed.
+# by 1 ps, since a buffer that the rest of the tree shares moves the mean with it. Early port
+# registers are left to the tree stage's delay buffers.
 proc clock_buffers {name levels} {
   set pin [get_pins $name]
   set buffers {}
