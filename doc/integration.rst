@@ -431,12 +431,11 @@ six SRAM macros     46.4 mW   30.4 mW from their Liberty models and the specific
 core's own cells    4.6 mW    sign-off at TT
 ==================  ========  ===========================================================
 
-Core power at idle and at 10% load now takes each tile's power from the
-tile's own run of the same window (``make signoff-load``). The tile draws
-0.237 mW at idle and 1.30 mW at 10% load (``tile_route_4``). The core's
-idle and 10% figures recorded for ``core_signoff_6`` (97.5 mW and 97.9 mW)
-still counted every tile at 6.03 mW, and the core has not been run again
-with the tiles' own windows.
+Core power at idle and at 10% load takes each tile's power from the
+tile's own run of the same window (``make signoff-load``). On the tile of
+record the tile draws 0.236 mW at idle and 1.30 mW at 10% load, and on
+``core_signoff_10`` the core draws 51.3 mW at idle and 60.2 mW at 10% load
+with its tiles and SRAMs (``runs/power_table_10.rst``).
 
 The power targets are judged on standard cells alone. ``make
 check-power-ratio`` on ``core_signoff_6`` prices the gate-level netlists of

@@ -42,6 +42,7 @@ core_signoff_7    33802ca  6_final     +32.0    0       +8.7       0         0  
 rebuild_2         8c7bc89  6_final     +12.6    0       +11.6      0         0      3,447 (62%)   24,312
 core_signoff_8    c2fa18d  6_final     +15.8    0       +2.8       0         0      2,682 (39%)   19,855
 core_signoff_9    59e8cdd  6_final     +26.5    0       +1.5       0         0      2,630 (39%)   19,023
+core_signoff_10   0964986  6_final     +15.4    0       +2.7       0         0      2,632 (39%)   19,030
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
 Records:
@@ -111,6 +112,10 @@ Records:
 - ``core_signoff_9.rst``: the core on the fixes of run 8; port skew at TT
   and FF and two slew pins fail sign-off, and flat timing agrees with
   sign-off at every corner.
+- ``core_signoff_10.rst``: the routing of run 9 through the ECO that
+  balances the port registers on the extracted wires and routes again until
+  nothing is over sign-off's limits; signed off (SIGNOFF PASS), with the own
+  checks on it.
 
 The core's area is its standard cells alone; its utilization of 39% counts
 the tiles and SRAMs too. Its TNS adds sign-off's totals over the failing

@@ -7,19 +7,19 @@ nsc_core,bench_synaptic_updates_per_cycle,256
 nsc_core,bench_tick_cycles,295
 nsc_core,bench_workload_end_ns,84969
 nsc_core,bench_workload_start_ns,81589
-nsc_core,cell_area_um2,2680.74
+nsc_core,cell_area_um2,2632.14
 nsc_core,core_area_um2,140114
 nsc_core,die_area_um2,146940
 nsc_core,excepted_endpoints,344
 nsc_core,exceptions,18
-nsc_core,hold_slack_ns,0.008652
+nsc_core,hold_slack_ns,0.002746
 nsc_core,max_delays_ns,12.909
 nsc_core,period_ns,0.909
-nsc_core,power_mw,99.2872
-nsc_core,setup_slack_ns,0.032002
-nsc_core,synth_cells,16382
-nsc_core,timed_endpoints,13976
-nsc_core,wire_length_um,257903
+nsc_core,power_mw,99.4058
+nsc_core,setup_slack_ns,0.015396
+nsc_core,synth_cells,16302
+nsc_core,timed_endpoints,13980
+nsc_core,wire_length_um,256104
 nsc_tile,bench_idle_end_ns,15297
 nsc_tile,bench_idle_start_ns,12567
 nsc_tile,bench_load10_end_ns,29944

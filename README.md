@@ -9,21 +9,21 @@ at 256 synaptic updates a cycle, and neurons that fire leave as packets on the
 north link. An AHB-Lite slave on its own 500 MHz clock loads the tables. The
 design has full scan and clock gating.
 
-![Core floorplan, run core_signoff_9: eight tiles in one row, the target SRAM in the north spine, the crossbar and four scheduler SRAMs in the south spine, channels hatched, port pins in red](runs/core_floorplan_9.png)
+![Core floorplan, run core_signoff_10: eight tiles in one row, the target SRAM in the north spine, the crossbar and four scheduler SRAMs in the south spine, channels hatched, port pins in red](runs/core_floorplan_10.png)
 
 The newest layouts are the tile of the clean run at `33802ca`, built again
 from an empty `build/` figure for figure in `core_signoff_8` (SIGNOFF PASS),
-and the core of `core_signoff_9`, built on it from `59e8cdd`. That core is
-not signed off. Its whole sign-off run passes every check but two: slew, at
-two pins 0.7 and 0.6 ps over 320 ps, and port skew, where one port register
-lies 46.5 ps from the mean at TT and 17 lie up to 50.8 ps from it at FF,
-against 45.5 ps. Both stand in `signoff/pending`, so its sign-off run now
-ends SIGNOFF OPEN. The last core that was signed off is `core_signoff_7`,
-built before the sequencer's mend and the views' fix below. From an empty
-`build/`, both levels reached the core's sign-off result in about three
-hours on this machine (`runs/core_signoff_8.rst`), so a clean
-`make signoff` fits the specification's five hours. It has not been run as
-one invocation on a layout that passes.
+and the core of `core_signoff_10`. That core is the routing of
+`core_signoff_9` (stages of `59e8cdd`, which later commits leave as they
+were) taken through the ECO stage of `005d493`, which balances the port
+registers on the extracted wires and repeats its routing round until
+nothing is over sign-off's limits. Its whole sign-off run ends SIGNOFF
+PASS, with nothing pending, and flat timing across both levels agrees
+with it at every corner. From an empty `build/`, both levels reached the
+core's sign-off result in about three hours on this machine
+(`runs/core_signoff_8.rst`), and the ECO stage now takes about 75 minutes
+where it took 40, so a clean `make signoff` should fit the specification's
+five hours. It has not been run as one invocation.
 
 The RTL is frozen at commit `962b602`, with four later changes: two for the
 RTL comparison that leave the function as it was, one that opens the
@@ -37,34 +37,34 @@ RTL freeze).
 
 The tile's figures are those of the clean run at `33802ca`, which
 `core_signoff_8` built again figure for figure. The core's are those of
-`core_signoff_9` (`runs/core_signoff_9.rst`), built from `59e8cdd`; later
-commits change only records and documents.
+`core_signoff_10` (`runs/core_signoff_10.rst`), whose sign-off ran at
+`0964986`. Later commits change only comments, records and documents.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Full tick, slot read to last sweep update | at most 300 cycles | 295 | bench `workload` |
 | Synaptic updates per cycle, full load | at least 256 | 256 | bench `workload` |
 | Bench runs (twelve, self-checking), RTL and final netlists | all pass | all pass at both levels | sign-off `bench`, `gatesim` |
-| RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.9%, tile 100% and 100% (with its own bench) | sign-off `coverage`, `core_signoff_9`, clean run |
-| Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors: 99, `update_valid` stuck at 1 in tile 0, and 112, `ahb_slave.request_write` stuck at 0 in the read data logic) | sign-off `mutants`, `core_signoff_9` |
+| RTL coverage, lines and branches | at least 90% each | core 99.3% and 98.9%, tile 100% and 100% (with its own bench) | sign-off `coverage`, `core_signoff_10`, clean run |
+| Mutants caught, core draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor: 99, `update_valid` stuck at 1 in tile 0) | sign-off `mutants`, `core_signoff_10` |
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the tile's own bench (29 and 19 before it) | sign-off `mutants` at `760f7d4`, `runs/mutants_2.rst` |
 | Setup at SS, tile | no negative slack | +12.6 ps (func) | clean run at `33802ca` |
 | Hold at SS and FF, tile | no negative slack | +38.1 ps at SS, +11.6 ps at FF | clean run at `33802ca` |
-| Setup at SS, core | no negative slack | +26.5 ps (func) | `core_signoff_9` |
-| Hold at SS and FF, core | no negative slack | +19.3 ps at SS, +1.5 ps at FF, the same as flat timing | `core_signoff_9`, `make check-flat-timing` |
-| Port register skew | 5% of the period (45.5 ps) | tile 10.4 ps; core FAIL: 41.1 ps at SS, 46.5 ps at TT, 50.8 ps at FF | clean run, `core_signoff_9` |
-| Clock pin slew at TT | at most 60 ps | tile 23.4 ps; core 43.5 ps | clean run, `core_signoff_9` |
-| Slew limit (320 ps) | no pin over | tile none (worst 286.7 ps); core FAIL: 2 pins at 320.7 and 320.6 ps at SS, in sign-off and flat timing alike | clean run, `core_signoff_9`, `make check-flat-timing` |
+| Setup at SS, core | no negative slack | +15.4 ps (func) | `core_signoff_10` |
+| Hold at SS and FF, core | no negative slack | +16.8 ps at SS, +2.7 ps at FF, the same as flat timing | `core_signoff_10`, `make check-flat-timing` |
+| Port register skew | 5% of the period (45.5 ps) | tile 10.4 ps; core 23.0 ps at SS, 25.5 ps at TT, 35.4 ps at FF | clean run, `core_signoff_10` |
+| Clock pin slew at TT | at most 60 ps | tile 23.4 ps; core 43.5 ps | clean run, `core_signoff_10` |
+| Slew limit (320 ps) | no pin over | tile none (worst 286.7 ps); core none (worst 303.2 ps at SS), in sign-off and flat timing alike | clean run, `core_signoff_10`, `make check-flat-timing` |
 | Tile utilization | planned 58% | 61.4% after the tree and repair | `make check-clock-levels` |
-| SLVT share | at most 28% of cells | 25.2% of the whole core (tile 25.9%, core 18.0%) | `make check-slvt` on `core_signoff_9` |
-| Flops behind clock gates | at least 90% | 98.2% (28,729 of 29,264) | `make check-gating` (placed) on `core_signoff_9` |
-| Macro enabled only when it reads or writes | every cycle | 12 runs, no miss; no enable pin constant | `make check-macro-enable` on `core_signoff_9` |
-| Idle and 10% load standard-cell power, share of full load | at most 15% and 30% | idle 4.92 mW (9.0%), 10% load 13.62 mW (24.8%) of 54.82 mW | `make check-power-ratio` on `core_signoff_9` |
-| Flat timing across both levels, SS and FF, both modes | no negative slack, no unconstrained endpoint, no pin over 320 ps | FAIL: the same 2 pins as sign-off over 320 ps at SS; setup +26.5 ps (SS), hold +19.3 ps (SS) and +1.5 ps (FF), 0 unconstrained | `make check-flat-timing` on `core_signoff_9` |
-| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.457% (VDD); core 1.49% (VSS), 1.26% (VDD) | clean run, `core_signoff_9` |
+| SLVT share | at most 28% of cells | 25.2% of the whole core (tile 25.9%, core 18.0%) | `make check-slvt` on `core_signoff_10` |
+| Flops behind clock gates | at least 90% | 98.2% (28,729 of 29,264) | `make check-gating` (placed) on `core_signoff_9`, whose placement `core_signoff_10` keeps |
+| Macro enabled only when it reads or writes | every cycle | 12 runs, no miss; no enable pin constant | `make check-macro-enable` on `core_signoff_10` |
+| Idle and 10% load standard-cell power, share of full load | at most 15% and 30% | idle 5.02 mW (9.1%), 10% load 13.62 mW (24.8%) of 54.92 mW | `make check-power-ratio` on `core_signoff_10` |
+| Flat timing across both levels, SS and FF, both modes | no negative slack, no unconstrained endpoint, no pin over 320 ps | PASS: setup +15.4 ps (SS), hold +16.8 ps (SS) and +2.7 ps (FF), no pin over 320 ps, 0 unconstrained | `make check-flat-timing` on `core_signoff_10` |
+| Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.457% (VDD); core 1.49% (VSS), 1.26% (VDD) | clean run, `core_signoff_10` |
 | DRC, LVS, routing | clean | 0 router violations and DRC pass at both levels; LVS traced (ASAP7 has no deck) | sign-off |
 | Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656; core 16 chains of 1,822 to 1,825 and one of 90; all shifted on `core_signoff_8`; on `core_signoff_9` the core's shift simulation had not finished when this was written | `make check-scan` |
-| Core floorplan: macro orientation, one tile row, channels, pin sides, layers, scan | as planned | PASS on the placed and the final database | `make check-floorplan` on `core_signoff_9` |
+| Core floorplan: macro orientation, one tile row, channels, pin sides, layers, scan | as planned | PASS on the placed database (`core_signoff_9`) and the final one (`core_signoff_10`) | `make check-floorplan` |
 | No control output unknown after reset | none | none | `make check-reset-x` (RTL) |
 
 ### Power
@@ -73,7 +73,7 @@ Sign-off measures power at TT over each run's window of the bench, and the
 static drop at that power. At the core each tile counts with the power of
 the tile's own run of the same window, and each SRAM with its Liberty and
 the specification's figure, so the core's totals and drops are estimates.
-On `core_signoff_9` the full-load run gives 99.4 mW for the core with its
+On `core_signoff_10` the full-load run gives 99.4 mW for the core with its
 tiles and SRAMs, and a drop of 1.49% (VSS) and 1.26% (VDD) against 1.8%.
 The tile's full-load run gives 6.02 mW and 0.457%, so the two levels drop
 at most about 1.95% against the 2.4% that the 3% limit at 1.25 times
@@ -81,11 +81,13 @@ full-load power leaves at the workload's own power.
 
 `make check-power-ratio` runs the bench's three windows on the gate-level
 netlists of the core and all eight tiles and prices the standard cells
-alone at TT. On the newest pair it read idle 4.92 mW (9.0%) and 10% load
-13.62 mW (24.8%) of 54.82 mW at full load, against 15% and 30%. The power
-table of the six sign-off runs (`make power-table`) stops at a core report
-that fails, so the last one is that of the signed-off pair of
-`core_signoff_7` (`runs/power_table_7.rst`: idle 9.2%, 10% load 26.0%).
+alone at TT. On the newest pair it read idle 5.02 mW (9.1%) and 10% load
+13.62 mW (24.8%) of 54.92 mW at full load, against 15% and 30%.
+The power table of the six sign-off runs of `core_signoff_10` and the
+tile of record (`make power-table`, `runs/power_table_10.rst`) gives
+idle 9.4% and 10% load 26.2% of 53.01 mW, from sign-off's own power
+figures, and a drop of both levels together at full load of 1.72% (VDD)
+and 1.91% (VSS) against 2.4%.
 
 ## Closed and open
 
@@ -104,6 +106,12 @@ Closed:
   macro. The bench run `reset_clear` fails on the sequencer before the mend
   (`SKIP_SPIKES` 86 against 0, `ROW_OPS` 86 against 0), and the planted fault
   `tests/faults/clear_read.patch` is caught by it.
+- `ahb_hrdata` holds the word of the last read until the next read
+  completes (Gayal-NSC interface, AHB-Lite slave), and the bench checks it
+  in every `fab_clk` cycle. That check catches core mutant 112 of
+  `core_signoff_9` (`ahb_slave.request_write` stuck at 0 in the read data
+  logic) and the planted fault `tests/faults/hrdata_write.patch`, on which
+  all twelve runs fail.
 - The views carry each level's own OCV in their setup and hold arcs, and the
   fast views take their clock-to-output arcs from the early analysis. On
   `core_signoff_8` and `core_signoff_9` sign-off's hold at FF equals flat
@@ -115,40 +123,46 @@ Closed:
   final database, and passed on both databases of both runs.
 - The tile of the clean run at `33802ca`: routed to GDS, whole sign-off run
   SIGNOFF PASS with 29 checks passed, built again figure for figure.
-- Own checks that pass on the newest pair: the SLVT share, clock gating, macro enables, the clock levels, the power ratios, the four-state reset simulation, the core floorplan, and scan shift through all 19 chains (core chains on `core_signoff_8`).
+- The core of `core_signoff_10`: routed to GDS, whole sign-off run SIGNOFF
+  PASS with nothing pending. The ECO reads the port registers' offsets on
+  the extracted wires at SS and FF and speeds up the clock buffers above a
+  late one, which took the largest offset from 49.4 to 35.4 ps. It then
+  routes again until nothing is over sign-off's limits, which closed the
+  last slew pin behind a BUFx2 that a flavour swap could not mend.
+- Own checks that pass on the newest pair: flat timing, the SLVT share,
+  clock gating, macro enables, the clock levels, the power ratios, the
+  four-state reset simulation, the core floorplan, and scan shift through
+  all 19 chains.
 
 Open:
-- The core of `core_signoff_9` is not signed off. Sign-off's slew check finds
-  2 pins 0.7 and 0.6 ps over 320 ps, which the ECO's last round, which only
-  swaps flavours, could not mend. Its port skew check finds `fire_ready[0]`
-  46.5 ps from the mean at TT and 17 port registers up to 50.8 ps from it at
-  FF. The tree stage balances port registers at SS only, and why the spread
-  grows at the faster corners was not traced. Both are listed in
-  `signoff/pending`.
-- Flat timing fails on the same 2 slew pins as sign-off on `core_signoff_9`.
-  On `core_signoff_8` it also found 7 `scan_out` ports over 320 ps (up to
-  433.4 ps at `scan_out[8]`). The flat check holds every pin, ports too, to
-  320 ps, while sign-off's slew check reads the cells' Liberty limits, which
-  give a port none, and the core's SDC sets no slew limit on its ports, so
-  the flow does not buffer those nets for it either.
-- Core mutant 112 (`ahb_slave.request_write` stuck at 0 in the logic of
-  `ahb_hrdata`) survives the draw of `core_signoff_9` and needs a better
-  test.
+- The tree stage still balances the port registers in its placement
+  estimate at SS only. The ECO mends what routing adds on the north spine's
+  branch (about 20 ps), but only for late registers. An early one is left
+  to the tree stage's delay buffers, and none was more than 27 ps early.
+- The core's SDC sets no slew limit on its ports, so the flow does not
+  buffer the nets to its output ports for the 320 ps that flat timing holds
+  them to. On `core_signoff_8` flat timing found 7 `scan_out` ports over it
+  (up to 433.4 ps), and on `core_signoff_9` and `core_signoff_10` none.
+  Sign-off's slew check reads the cells' Liberty limits, which give a port
+  none.
 - At SS the slow views time hold on paths launched inside a level from the
   late clock-to-output arrival, which on the tile lies 18.9 to 37.8 ps after
   the early one (Gayal-NSC integration notes, Views). Sign-off's hold figure at SS
   is therefore optimistic on paths out of the tiles, and flat timing is the
   check of them.
 - `make signoff` has not run as one invocation from a clean checkout on a
-  layout that passes. On this machine it takes about three hours.
+  layout that passes. The core of record was made by restarting the ECO
+  stage on the routing of `core_signoff_9`, whose earlier stages have the
+  same inputs at the newest commit.
 - The core mutant that holds `update_valid` at 1 in tile 0 (100 in
-  `core_signoff_7`, 99 in `core_signoff_9`) survives the core's draw. The tile's bench catches the same change in a patched copy, but the
-  core's draw runs only the core's bench, which may only watch the core's
-  ports.
+  `core_signoff_7`, 99 in `core_signoff_9` and `core_signoff_10`) survives
+  the core's draw. The tile's bench catches the same change in a patched
+  copy, but the core's draw runs only the core's bench, which may only
+  watch the core's ports.
 - The ECO's first round printed setup at -1,319.4 ps (run 8) and -812.7 ps
-  (run 9) after its setup swaps, beside `STA-1010` (no common period between
-  the two clocks), while the next step read the database it wrote at +3.9
-  and +43.6 ps. The cause was not found.
+  (runs 9 and 10) after its setup swaps, beside `STA-1010` (no common period
+  between the two clocks), while the next step read the database it wrote
+  at +3.9 and +43.6 ps. The cause was not found.
 - Release 1.0 is not named, since it rests on a clean run that passes.
 
 
@@ -170,8 +184,8 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` at both l
 beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
-both levels, and the four-state reset simulation. It passed in about 15 minutes
-from a clean clone of `d409ca8` with an empty HOME on this machine's 15 cores,
+both levels, and the four-state reset simulation. It passed in about 14 minutes
+from a clean clone of `0964986` with an empty HOME on this machine's 15 cores,
 beside a layout run.
 
 Everything else runs outside CI:
@@ -216,7 +230,7 @@ Each of the project's own checks has been seen to fail on a bad input:
 | `scripts/power_table.py` | the tile's 10% load run missing; the core's runs with each tile at its full-load power | `POWER_TABLE FAIL tile load10: ... report.json is missing`; `the core's run counts each tile at 6.03 mW, the tile's run of that window gives 1.3 mW` |
 | `scripts/stage_times.py` | a build without the tile's idle run | `STAGE_TIMES FAIL build/signoff_tile_idle/report.json is missing` |
 | the tile's bench | `update_valid` held at 1 in a copy of the RTL | `BENCH FAIL root_gate: root clock gate open in cycle 11` |
-| the bench | the seven other patches in `tests/faults/` | a `BENCH FAIL` line in the run named for each case |
+| the bench | the eight other patches in `tests/faults/` | a `BENCH FAIL` line in the run named for each case |
 
 ## Layout of the repository
 
