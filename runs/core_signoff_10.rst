@@ -130,7 +130,7 @@ Flat timing agrees with sign-off at every corner::
 ==========================  ==========================================================
 Check                       Result
 ==========================  ==========================================================
-Floorplan (final)           PASS, 0 items failed
+Floorplan (placed, final)   PASS, 0 items failed on both
 SLVT share                  PASS, 25.2% (tile 25.9%, core 18.0%)
 Clock levels                PASS, 707.8 ps spread at SS, 474.4 ps at FF
 Macro enables               PASS, 12 runs, no miss, no enable pin constant
@@ -139,5 +139,5 @@ Power table                 PASS, idle 9.4%, 10% load 26.2% of 53.01 mW, drop of
 Flat timing                 PASS (above)
 ==========================  ==========================================================
 
-The placement is that of run 9, so the gating share (98.2%) and the
-placed floorplan check stand from it.
+The placement is that of run 9, so the gating share (98.2%) stands from
+it.

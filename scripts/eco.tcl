@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # The routed database: the flow's own by default, or the one that an earlier ECO stage wrote
-# (ECO_SOURCE), for a last pass of flavour swaps on its wires.
+# (ECO_SOURCE), for a round of flavour swaps on the wires of each new routing.
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_3_fillcell"}]
 read_db $::env(RESULTS_DIR)/$eco_source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -22,8 +22,8 @@ foreach corner $::env(CORNERS) {
 # FLAVOUR SWAPS
 # Every cell of the kit comes in three threshold flavours with one layout and the same pins, so
 # a swap leaves every wire in place. What the swaps leave at the core goes to eco_route.tcl,
-# which adds and resizes cells and routes again; the core then runs these swaps once more on the
-# new wires, whose lengths the first pass could not see.
+# which adds and resizes cells and routes again; the core then runs these swaps again on the
+# new wires after each routing, whose lengths the first pass could not see.
 set faster {R L L SL SL SL}
 set slower {SL L L R R R}
 proc swap_flavour {inst order} {

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # The routed database: the flow's own by default, or the one that an earlier ECO stage wrote
-# (ECO_SOURCE), for a last pass of flavour swaps on its wires.
+# (ECO_SOURCE), for a round of flavour swaps on the wires of each new routing.
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_3_fillcell"}]
 read_db $::env(RESULTS_DIR)/$eco_source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -64,7 +64,7 @@ The tile's figures are those of the clean run at `33802ca`, which
 | Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.457% (VDD); core 1.49% (VSS), 1.26% (VDD) | clean run, `core_signoff_10` |
 | DRC, LVS, routing | clean | 0 router violations and DRC pass at both levels; LVS traced (ASAP7 has no deck) | sign-off |
 | Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656; core 16 chains of 1,822 to 1,825 and one of 90; all shifted on `core_signoff_8`; on `core_signoff_9` the core's shift simulation had not finished when this was written | `make check-scan` |
-| Core floorplan: macro orientation, one tile row, channels, pin sides, layers, scan | as planned | PASS on the placed database (`core_signoff_9`) and the final one (`core_signoff_10`) | `make check-floorplan` |
+| Core floorplan: macro orientation, one tile row, channels, pin sides, layers, scan | as planned | PASS on the placed and the final database | `make check-floorplan` on `core_signoff_10` |
 | No control output unknown after reset | none | none | `make check-reset-x` (RTL) |
 
 ### Power
