@@ -134,10 +134,13 @@ Floorplan (placed, final)   PASS, 0 items failed on both
 SLVT share                  PASS, 25.2% (tile 25.9%, core 18.0%)
 Clock levels                PASS, 707.8 ps spread at SS, 474.4 ps at FF
 Macro enables               PASS, 12 runs, no miss, no enable pin constant
+Scan shift                  PASS, all 19 chains (tile 1,657 and 1,656; core 16 of 1,823 to 1,825 and one of 90)
 Power ratio                 PASS, idle 5.02 mW (9.1%), 10% load 13.62 mW (24.8%) of 54.92 mW
 Power table                 PASS, idle 9.4%, 10% load 26.2% of 53.01 mW, drop of both levels 1.72% (VDD), 1.91% (VSS) (``power_table_10.rst``)
 Flat timing                 PASS (above)
 ==========================  ==========================================================
 
 The placement is that of run 9, so the gating share (98.2%) stands from
-it.
+it. The core's scan simulation first ran beside the sign-off runs at a
+lower priority and stopped at its own one-hour time-out, which counts as a
+failure. Run again alone, it took 48 minutes and passed.

@@ -63,7 +63,7 @@ The tile's figures are those of the clean run at `33802ca`, which
 | Flat timing across both levels, SS and FF, both modes | no negative slack, no unconstrained endpoint, no pin over 320 ps | PASS: setup +15.4 ps (SS), hold +16.8 ps (SS) and +2.7 ps (FF), no pin over 320 ps, 0 unconstrained | `make check-flat-timing` on `core_signoff_10` |
 | Static IR drop at full load | tile 0.6%, core 1.8% | tile 0.457% (VDD); core 1.49% (VSS), 1.26% (VDD) | clean run, `core_signoff_10` |
 | DRC, LVS, routing | clean | 0 router violations and DRC pass at both levels; LVS traced (ASAP7 has no deck) | sign-off |
-| Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656; core 16 chains of 1,822 to 1,825 and one of 90; all shifted on `core_signoff_8`; on `core_signoff_9` the core's shift simulation had not finished when this was written | `make check-scan` |
+| Scan shift through every chain | every flop on a chain, at most 2,000 a chain | tile 1,657 and 1,656; core 16 chains of 1,823 to 1,825 and one of 90; all shifted on `core_signoff_10` | `make check-scan` |
 | Core floorplan: macro orientation, one tile row, channels, pin sides, layers, scan | as planned | PASS on the placed and the final database | `make check-floorplan` on `core_signoff_10` |
 | No control output unknown after reset | none | none | `make check-reset-x` (RTL) |
 
@@ -150,6 +150,10 @@ Open:
   the early one (Gayal-NSC integration notes, Views). Sign-off's hold figure at SS
   is therefore optimistic on paths out of the tiles, and flat timing is the
   check of them.
+- The core's scan simulation takes 48 minutes of its one-hour time-out when
+  it runs alone. Beside the sign-off runs at a lower priority, as `make
+  signoff` runs it, it timed out once on `core_signoff_10` and passed when
+  run again alone.
 - `make signoff` has not run as one invocation from a clean checkout on a
   layout that passes. The core of record was made by restarting the ECO
   stage on the routing of `core_signoff_9`, whose earlier stages have the
