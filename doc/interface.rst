@@ -343,7 +343,7 @@ resets the AHB-Lite slave and the fabric half of the crossing.
 
 Each reset must be held low for at least 32 ``core_clk`` cycles and at
 least 16 ``fab_clk`` cycles, with both clocks running. That covers the
-synchronizer, the tile reset register, the clock-gate latch and a gated
+synchronizer, the tile reset registers, the clock-gate latch and a gated
 edge in the core, and the time for the other domain to see the reset and
 withdraw its half of the crossing.
 
@@ -359,9 +359,12 @@ alone               fired vectors and staging are cleared. Packets in the
                     taken before then is lost with the reset. After reset
                     the scheduler is cleared (64 cycles) before
                     ``spike_in_ready`` rises. A ``tick_in`` during the clear
-                    is handled as any other, and its slot reads empty. The
-                    crossbar and the target table keep their contents. An
-                    AHB access that is waiting completes with ERROR, and may
+                    is handled as any other, and its slot reads empty. A
+                    ``tick_in`` at the first three ``core_clk`` edges after
+                    ``core_rst_n`` rises, or the fourth when it rises close
+                    to an edge, is ignored. The crossbar and the target
+                    table keep their contents. An AHB access that is
+                    waiting completes with ERROR, and may
                     or may not have taken effect. An access that completes
                     before the reset reaches the fabric domain completes
                     normally. Accesses that start while the core is in

@@ -273,9 +273,13 @@ Reset
 
 Both resets are active low and asynchronous at the pins. Each goes through
 ``nsc_reset_sync`` into its own domain, so assertion and release are both
-seen two edges late. Flip-flops have synchronous resets only, because no
-ASAP7 scan flop has an asynchronous one. The core registers the tile reset
-once more in front of each tile.
+seen two edges late at the synchronizer, where the AHB-Lite slave and the
+core's access port take them. Every other unit of the ``core_clk`` domain
+registers the core reset once more and sees it three edges late; the core
+registers it once more in front of each tile, and the tile registers it
+again, so the tile's logic sees it four edges late. Flip-flops have
+synchronous resets only, because no ASAP7 scan flop has an asynchronous
+one.
 
 A synchronous reset needs a clock edge, so every clock gate's enable is ORed
 with its domain's reset, the tile root gate included. No port accepts a
@@ -284,8 +288,9 @@ transfer while the logic behind it is in reset.
 The minimum reset lengths are given in Gayal-NSC interface, Resets, as 32
 ``core_clk`` and 16 ``fab_clk`` cycles. They are derived as follows.
 
-- In the core, the synchronizer (2 edges), the tile reset register (1 edge),
-  the gate latch and one gated edge need at least 5 cycles.
+- In the core, the synchronizer (2 edges), the reset register in front of
+  the tile and the tile's own (1 edge each), the gate latch and one gated
+  edge need at least 5 cycles.
 - When the core enters reset, the fabric side sees it after the reset
   synchronizer and the ``core_reset`` flop (at most 3.6 ns) and its own
   two-flop synchronizer (at most two fabric periods, 4 ns). It drops its
