@@ -132,7 +132,9 @@ build = subprocess.run(["iverilog", "-g2012", "-o", f"{out}/scan_sim", "-s", f"{
 if build.returncode:
     print(build.stdout + build.stderr)
     sys.exit("FAIL scan: the shift simulation does not build")
-run = subprocess.run(["vvp", "-n", f"{out}/scan_sim"], capture_output=True, text=True, timeout=3600)
+# The core's shift takes about 48 minutes alone in Icarus, and longer beside the sign-off runs, so
+# the time-out is two hours. A time-out stops the check with an error, which fails it.
+run = subprocess.run(["vvp", "-n", f"{out}/scan_sim"], capture_output=True, text=True, timeout=7200)
 open(f"{out}/scan_sim.log", "w").write(run.stdout + run.stderr)
 for chain in range(chain_count):
     found = re.search(rf"SCAN chain {chain}: (\d+) flops", run.stdout)

@@ -150,10 +150,10 @@ Open:
   the early one (Gayal-NSC integration notes, Views). Sign-off's hold figure at SS
   is therefore optimistic on paths out of the tiles, and flat timing is the
   check of them.
-- The core's scan simulation takes 48 minutes of its one-hour time-out when
-  it runs alone. Beside the sign-off runs at a lower priority, as `make
-  signoff` runs it, it timed out once on `core_signoff_10` and passed when
-  run again alone.
+- The core's scan simulation takes 48 minutes when it runs alone. With its
+  earlier one-hour time-out it timed out once on `core_signoff_10` beside
+  the sign-off runs, and passed when run again alone. The time-out is now
+  two hours; the simulation is still slow.
 - `make signoff` has not run as one invocation from a clean checkout on a
   layout that passes. The core of record was made by restarting the ECO
   stage on the routing of `core_signoff_9`, whose earlier stages have the
