@@ -9,10 +9,10 @@ fixed plan found six more cases, and each is fixed in Gayal-NSC interface.
 
 The last column names the run or test that covers each case. Every bench
 run named there passes in sign-off's ``bench`` and ``gatesim`` checks, on
-the RTL and on the final netlist, in the signed-off runs ``core_signoff_6``
-at the core and ``tile_route_4`` at the tile. For each case of the second
+the RTL and on the final netlist, in the signed-off runs ``core_signoff_10``
+at the core and ``clean_1`` at the tile. For each case of the second
 review a patch in ``tests/faults/`` plants the failure in a copy of the
-design, and sign-off's ``faults`` check of ``core_signoff_6`` saw the bench
+design, and sign-off's ``faults`` check of ``core_signoff_10`` saw the bench
 fail on every one of them.
 
 Plan review
@@ -54,7 +54,7 @@ Plan review
      - bench run resets, passes; the four-state reset simulation
        (``make check-reset-x``, ``scripts/check_reset_x.sh``) finds no
        control output unknown after reset on the RTL. It runs in CI and
-       with the own checks of core_signoff_6, and the planted fault
+       with the own checks of core_signoff_10, and the planted fault
        ``spike_out_valid_reset`` fails it
    * - 3
      - ``north_fire`` uses valid/ready with a registered ready. The tile
@@ -198,27 +198,28 @@ The reviews also recomputed these and found them sound. The runs have
 since measured most of them.
 
 - A full tick of 295 cycles (limit 300), measured by the bench's workload
-  run in ``core_signoff_6``. The latencies of 7 cycles from slot read to
+  run in ``core_signoff_10``. The latencies of 7 cycles from slot read to
   membrane (limit 8) and 3 from the south port (limit 4) are not measured
   on their own and show only through that figure.
 - The crossbar read path at about 310 ps of 882 ps (an estimate from the
   macro's typical model), the row wire to the farthest tile at about
   400 ps, the walk loop at about 690 ps and the sweep's add, compare and
   load at about 800 ps. Sign-off's ``slack`` check closes every one of
-  them at SS, and none is the worst path of its level, which is a port
-  path at both (+33.6 ps in ``core_signoff_6``, +18.3 ps in
-  ``tile_route_4``).
+  them at SS. The core's worst path runs inside the sequencer, from
+  ``window_read_tile[1]`` into ``window_rdata[2]`` (+15.4 ps in
+  ``core_signoff_10``), and the tile's is a port path (+12.6 ps in
+  ``clean_1``).
 - The port budgets, checked by sign-off's ``slack`` check at both levels
   and by ``make check-flat-timing`` across them.
 - The IR split of 0.6% for the tile and 1.8% for the core (2.4% at the
-  workload's power), against a drop of 0.450% in ``tile_route_4`` and
-  1.49% in ``core_signoff_6``.
+  workload's power), against a drop of 0.457% in ``clean_1`` and
+  1.49% in ``core_signoff_10``.
 - A gated share of about 97%, against 98.2% from ``make check-gating`` on
-  ``core_signoff_6``.
+  the placement of ``core_signoff_9``, which ``core_signoff_10`` keeps.
 - A fire drain of at most 256 cycles a tick with two fired vectors, run by
   the bench's workload and backpressure runs, and scan shift with every
   gate's test enable on ``scan_en``, run through every chain of both final
-  netlists by ``make check-scan`` on ``core_signoff_6``.
+  netlists by ``make check-scan`` on ``core_signoff_10``.
 
 Review of the signed-off layouts
 --------------------------------
@@ -271,10 +272,11 @@ answered below with the run or test that now covers it.
        root gate is closed in every cycle where nothing is outstanding. It
        catches tile mutants 15 and 104 (the tile draw now 30 of 30 and 20
        of 20) and ``update_valid`` held at 1 in a patched copy. Core mutant
-       100 still survives the core draw, because the core's bench may only
-       see the core's ports.
+       100 still survives the core draw (as mutant 99 from
+       ``core_signoff_9`` on), because the core's bench may only see the
+       core's ports.
      - tile bench run root_gate (Mutants, run 4, Tile bench and the root
-       gate); core mutant 100 open
+       gate); the core mutant open
    * - 4
      - Core hold at FF is small in both analyses. Sign-off gives +6.4 ps
        from ``fire_arbiter/g_buffer[7].g_entry[0].stored[6]`` to

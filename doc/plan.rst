@@ -455,7 +455,7 @@ total   2.4%                       16.8 mV
 ======  =========================  ================================
 
 The power of the macro models hardly changes with the activity (30.4 mW
-for the six at TT in run ``core_signoff_6``). The IR analysis adds 9 mW for
+for the six at TT in run ``core_signoff_10``). The IR analysis adds 9 mW for
 the crossbar, 1.5 mW for each scheduler macro and 1 mW for the target
 table, 16 mW in all, to that fixed figure. Each tile counts with the power
 of its own sign-off run over the same window. IR results that include the
