@@ -43,6 +43,8 @@ rebuild_2         8c7bc89  6_final     +12.6    0       +11.6      0         0  
 core_signoff_8    c2fa18d  6_final     +15.8    0       +2.8       0         0      2,682 (39%)   19,855
 core_signoff_9    59e8cdd  6_final     +26.5    0       +1.5       0         0      2,630 (39%)   19,023
 core_signoff_10   0964986  6_final     +15.4    0       +2.7       0         0      2,632 (39%)   19,030
+release_1_tile    f695d9a  6_final     +12.6    0       +11.6      0         0      3,447 (62%)   24,312
+release_1_core    f695d9a  6_final     +15.4    0       +2.7       0         0      2,632 (39%)   19,030
 ================  =======  ==========  =======  ======  =========  ========  =====  ============  =======
 
 Records:
@@ -116,6 +118,10 @@ Records:
   balances the port registers on the extracted wires and routes again until
   nothing is over sign-off's limits; signed off (SIGNOFF PASS), with the own
   checks on it.
+- ``release_1.rst``: release 1.0, one ``make signoff`` from a clean
+  checkout of ``f695d9a`` in 3 hours 56 minutes; both levels SIGNOFF PASS,
+  every own check passes, and both final databases are those of
+  ``clean_1`` and ``core_signoff_10``, byte for byte.
 
 The core's area is its standard cells alone; its utilization of 39% counts
 the tiles and SRAMs too. Its TNS adds sign-off's totals over the failing
