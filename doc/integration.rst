@@ -11,13 +11,12 @@ ports and registers are specified in Gayal-NSC interface.
 
 These notes cover what the chip must provide to the core, what it can rely
 on, and what a user of the tile must know. Every figure names the run it
-comes from. The core's figures come from its signed-off layout, run
-``core_signoff_6``. The tile's come from run ``tile_route_4``, whose layout
-the clean rebuild ``rebuild_1`` reproduced figure for figure. A release run
-will replace both. The scripts have changed since these runs (the input
-slew limit of the views, the tile's hold margin on scan inputs and the
-flow's thread count), so the next ``make`` builds new layouts of both
-levels, and those have not been measured yet.
+comes from. The core's figures come from run ``core_signoff_10`` and the
+tile's from run ``clean_1``, which ``rebuild_2`` reproduced figure for
+figure, and both layouts are signed off.
+Release 1.0 is commit ``f695d9a``, whose one ``make signoff`` from a clean
+checkout (run ``release_1``) built both final databases again byte for
+byte and passed sign-off at both levels.
 
 Hand-off views
 --------------
@@ -59,15 +58,14 @@ late analysis, which setup needs. At SS the level above therefore times
 hold on a path launched inside a level from its late arrival, which lies
 after the gates' early arrival by the spread between the two analyses (the
 capacitance ranges of the cell pins). On the tile's outputs that spread is
-18.9 to 37.8 ps at SS, so the core's hold figure at SS is optimistic by up
-to about 36 ps on paths out of the tiles, and flat timing is the check of
-those paths.
+18.9 to 37.8 ps at SS in ``clean_1``, so the core's hold figure at SS is
+optimistic by up to about 36 ps on paths out of the tiles, and flat timing
+is the check of those paths.
 
-Every input of every Liberty view now has a ``max_transition`` of 320 ps,
-the limit that the cells inside each level are held to. The views of
-``tile_route_4`` and ``core_signoff_6`` were written before that change and
-have no input slew limit, which left the slew into the tiles unchecked at
-the core (see Open at hand-off).
+Every input of every Liberty view has a ``max_transition`` of 320 ps, the
+limit that the cells inside each level are held to, so the level above
+checks the slew into each block. The views of ``clean_1`` and
+``core_signoff_10`` carry it.
 
 The other views:
 
@@ -101,26 +99,26 @@ Every output of the core is driven from a flip-flop, except
 through one gate. The router below connects to the south pins and the
 router above to the north pins. The AHB interconnect, the clocks, the
 resets and the scan controller reach the core from the west. Positions are
-those of the LEF of ``core_signoff_6``, measured from the lower left corner.
+those of the LEF of ``core_signoff_10``, measured from the lower left corner.
 
 =====  =============================================  ========================  ============  ==============================
 Edge   Ports                                          Layer, span (um)          Clock         External delay in ``func``
 =====  =============================================  ========================  ============  ==============================
-south  ``spike_in_valid``, ``spike_in_data[15:0]``,   M5, x 81.6 to 189.3       ``core_clk``  410 ps in and out
+south  ``spike_in_valid``, ``spike_in_data[15:0]``,   M5, x 81.6 to 184.7       ``core_clk``  410 ps in and out
        ``tick_in``, ``spike_in_ready``
-north  ``spike_out_ready``, ``spike_out_valid``,      M5, x 127.9 to 240.2      ``core_clk``  360 ps in and out
+north  ``spike_out_ready``, ``spike_out_valid``,      M5, x 166.9 to 239.9      ``core_clk``  360 ps in and out
        ``spike_out_data[31:0]``
-west   ``ahb_*``                                      M4, y 92.8 to 108.6       ``fab_clk``   1,000 ps in, 900 ps out
-west   ``core_rst_n``                                 M4, y 98.6                ``core_clk``  272.7 ps, and at most 909 ps
+west   ``ahb_*``                                      M4, y 97.6 to 108.6       ``fab_clk``   1,000 ps in, 900 ps out
+west   ``core_rst_n``                                 M4, y 99.6                ``core_clk``  272.7 ps, and at most 909 ps
                                                                                               to its synchronizer
-west   ``fab_rst_n``                                  M4, y 100.4               ``fab_clk``   600 ps, and at most 2,000 ps
+west   ``fab_rst_n``                                  M4, y 106.7               ``fab_clk``   600 ps, and at most 2,000 ps
                                                                                               to its synchronizer
-west   ``scan_en``, ``scan_in[15:0]``,                M4, y 108.3 to 110.1      ``core_clk``  272.7 ps (30% of the period)
-       ``scan_out[15:0]``                             (in), 218.2 to 219.6
+west   ``scan_en``, ``scan_in[15:0]``,                M4, y 108.4 to 110.1      ``core_clk``  272.7 ps (30% of the period)
+       ``scan_out[15:0]``                             (in), 218.2 to 219.7
                                                       (out)
-west   ``scan_in[16]``, ``scan_out[16]``              M4, y 108.3 (in), 80.4    ``fab_clk``   600 ps (30% of the period)
+west   ``scan_in[16]``, ``scan_out[16]``              M4, y 108.3 (in), 100.3   ``fab_clk``   600 ps (30% of the period)
                                                       (out)
-west   ``core_clk``, ``fab_clk``                      M4, y 108.5 and 102.4                   clock pins
+west   ``core_clk``, ``fab_clk``                      M4, y 108.5 and 103.7                   clock pins
 =====  =============================================  ========================  ============  ==============================
 
 The minimum external delay is 0 ps on every port. Inputs are timed with a
@@ -133,34 +131,34 @@ domain, and each reset pin is bounded to 10 ns.
 Each external delay counts from the clock arrival of one register of the
 core, the one nearest the mean arrival over the core's own registers. The
 tiles and SRAMs are macros at the core and do not count. In
-``core_signoff_6`` this register is ``sequencer/window_rdata[21]`` at
-681.3 ps at SS and ``sequencer/operation_data[2]`` at 436.2 ps at FF on
-``core_clk``, and the ``fab_clk`` reference lies at 79.9 ps at SS and
-45.1 ps at FF. The router's registers must therefore be clocked in step
+``core_signoff_10`` this register is ``access_port/access_address[5]`` at
+652.8 ps at SS and ``axon_types/g_word[4].stored[1]`` at 413.4 ps at FF on
+``core_clk``, and the ``fab_clk`` reference lies at 90.5 ps at SS and
+51.5 ps at FF. The router's registers must therefore be clocked in step
 with the core's registers and not with its clock pin. The core's views
-carry this as hold times at the pin (the slow view of ``core_signoff_6``
-asks 499 to 516 ps of hold on ``spike_in_data``), and the chip's tree must
+carry this as hold times at the pin (the slow view of ``core_signoff_10``
+asks 519 to 535 ps of hold on ``spike_in_data``), and the chip's tree must
 treat the core's ``core_clk`` pin as a sink with the clock tree path of the
 view.
 
 The margins as signed off:
 
-=====  ====================  ============================================================  ==================
-Level  Check                 Worst                                                         Run
-=====  ====================  ============================================================  ==================
-core   setup at SS, func     +33.6 ps, ``spike_out_ready`` into ``spike_out_data[6]``      ``core_signoff_6``
-core   hold at SS and FF     +20.3 ps and +6.4 ps                                          ``core_signoff_6``
-tile   setup at SS, func     +18.3 ps, ``south_neuron[4]`` into its edge register          ``tile_route_4``
-tile   hold at SS and FF     +43.2 ps and +18.2 ps                                         ``tile_route_4``
-=====  ====================  ============================================================  ==================
+=====  ====================  ======================================================================  ===================
+Level  Check                 Worst                                                                   Run
+=====  ====================  ======================================================================  ===================
+core   setup at SS, func     +15.4 ps, ``sequencer/window_read_tile[1]`` into ``window_rdata[2]``    ``core_signoff_10``
+core   hold at SS and FF     +16.8 ps and +2.7 ps                                                    ``core_signoff_10``
+tile   setup at SS, func     +12.6 ps, ``south_neuron[0]`` into its edge register                    ``clean_1``
+tile   hold at SS and FF     +38.1 ps and +11.6 ps                                                   ``clean_1``
+=====  ====================  ======================================================================  ===================
 
 The tile's ports all lie on its south and north edges on M5 (LEF of
-``tile_route_4``), and all are timed on ``core_clk``:
+``clean_1``), and all are timed on ``core_clk``:
 
 =====  ==========================================================  ==============  ====================
 Edge   Ports                                                       Span, x (um)    External delay
 =====  ==========================================================  ==============  ====================
-south  ``south_wake``, ``south_op``, ``south_data``,               15.8 to 47.5    500 ps in
+south  ``south_wake``, ``south_op``, ``south_data``,               3.8 to 47.5     500 ps in
        ``south_type``, ``south_neuron``, ``south_field``,
        ``rst``
 south  ``scan_en``, ``scan_in[1:0]``                               0.8 to 1.6      500 ps in
@@ -174,13 +172,13 @@ north  ``scan_out[1:0]``                                           2.1 to 2.5   
 These are the ``func`` budgets of the tile's SDC and of its sign-off
 configuration, with a minimum of 0 ps, a ``BUFx2_ASAP7_75t_R`` driver and
 5 fF on every output. In ``shift`` every port has 3,000 ps. The delays
-count from the tile's own mean register arrival (362.2 ps at SS and
-202.3 ps at FF in ``tile_route_4``). The core launches the south port from
+count from the tile's own mean register arrival (360.7 ps at SS and
+201.8 ps at FF in ``clean_1``). The core launches the south port from
 registers at the crossbar's pins up to 300 um away, about 50 ps of clock to
 output and 400 ps of buffered wire at SS, so the tile allows 500 ps and
 keeps about 382 ps inside for its edge registers. The clock pin
-``core_clk`` is on the south edge at x 47.2 um and presents 11.5 fF in the
-slow view of ``tile_route_4``. Every input must stay within 320 ps of slew.
+``core_clk`` is on the south edge at x 47.2 um and presents 11.1 fF in the
+slow view of ``clean_1``. Every input must stay within 320 ps of slew.
 
 Clocks
 ------
@@ -196,50 +194,51 @@ reset synchronizer. In ``shift`` both clock ports run at 10 ns.
 Arrival at the register clock pins, counted from the level's own clock pin
 and taken midway between early and late as sign-off measures it:
 
-=====  ============  ======  =========  ====================  =======  ========  ==================
+=====  ============  ======  =========  ====================  =======  ========  ===================
 Level  Clock         Corner  Registers  Arrival, min to max   Mean     Spread    Run
-=====  ============  ======  =========  ====================  =======  ========  ==================
-core   ``core_clk``  SS      2,669      599.7 to 718.2 ps     681.3    118.5 ps  ``core_signoff_6``
-core   ``core_clk``  FF      2,669      389.6 to 469.0 ps     436.2    79.3 ps   ``core_signoff_6``
-core   ``fab_clk``   SS      90         77.6 to 82.3 ps       79.9     4.7 ps    ``core_signoff_6``
-core   ``fab_clk``   FF      90         42.8 to 47.5 ps       45.1     4.7 ps    ``core_signoff_6``
-tile   ``core_clk``  SS      3,313      351.7 to 372.9 ps     362.2    21.2 ps   ``tile_route_4``
-tile   ``core_clk``  FF      3,313      193.3 to 213.2 ps     202.3    19.9 ps   ``tile_route_4``
-=====  ============  ======  =========  ====================  =======  ========  ==================
+=====  ============  ======  =========  ====================  =======  ========  ===================
+core   ``core_clk``  SS      2,670      573.9 to 703.9 ps     653.5    129.9 ps  ``core_signoff_10``
+core   ``core_clk``  FF      2,670      364.4 to 457.2 ps     413.4    92.8 ps   ``core_signoff_10``
+core   ``fab_clk``   SS      90         86.9 to 92.2 ps       90.5     5.4 ps    ``core_signoff_10``
+core   ``fab_clk``   FF      90         48.1 to 53.3 ps       51.5     5.2 ps    ``core_signoff_10``
+tile   ``core_clk``  SS      3,313      350.1 to 374.9 ps     360.7    24.8 ps   ``clean_1``
+tile   ``core_clk``  FF      3,313      192.5 to 213.1 ps     201.8    20.6 ps   ``clean_1``
+=====  ============  ======  =========  ====================  =======  ========  ===================
 
 The views give the clock tree path of each clock pin (rising edge, min to
 max), as written from the layouts of these runs:
 
-=====  ============  ====================  ====================  ==================
+=====  ============  ====================  ====================  ===================
 View   Clock         slow                  fast                  Run
-=====  ============  ====================  ====================  ==================
-tile   ``core_clk``  289.6 to 329.8 ps     170.4 to 198.6 ps     ``tile_route_4``
-core   ``core_clk``  580.5 to 776.4 ps     380.1 to 501.2 ps     ``core_signoff_6``
-core   ``fab_clk``   55.2 to 63.6 ps       33.4 to 40.0 ps       ``core_signoff_6``
-=====  ============  ====================  ====================  ==================
+=====  ============  ====================  ====================  ===================
+tile   ``core_clk``  288.8 to 333.7 ps     169.6 to 199.9 ps     ``clean_1``
+core   ``core_clk``  554.7 to 751.8 ps     355.1 to 495.9 ps     ``core_signoff_10``
+core   ``fab_clk``   57.7 to 67.0 ps       36.4 to 43.7 ps       ``core_signoff_10``
+=====  ============  ====================  ====================  ===================
 
 The core's tree stage balanced its registers against the tile pins'
-arrival plus 309.7 ps, the middle of the tile's slow range (run
-``core_signoff_5``, which ``core_signoff_6`` repeats up to global routing).
-``make check-clock-levels`` on ``core_signoff_6`` reads both levels as
-gates:
+arrival plus 311.3 ps, the middle of the tile's slow range (run
+``core_signoff_9``, whose routing ``core_signoff_10`` takes through the
+ECO). ``make check-clock-levels`` on ``core_signoff_10`` reads both levels
+as gates:
 
-- The eight tile clock pins lie within 13.6 ps of each other at SS, from
-  397.6 to 411.2 ps, and each tile's registers lie 334 to 361 ps behind
+- The eight tile clock pins lie within 26.0 ps of each other at SS, from
+  365.4 to 391.4 ps, and each tile's registers lie 334 to 366 ps behind
   its pin.
 - The arrival over every register of both levels, the ``fab_clk``
-  registers included, spreads over 743.3 ps at SS and 485.6 ps at FF.
+  registers included, spreads over 707.8 ps at SS and 474.4 ps at FF.
 
-Port register skew is 26.7 ps at SS in ``core_signoff_6`` and 10.9 ps in
-``tile_route_4``, against 5% of the period (45 ps). Clock pin slew at TT is
-at most 42.8 ps in the core and 20.1 ps in the tile, against 60 ps.
+Port register skew is 23.0 ps at SS in ``core_signoff_10`` and 10.4 ps in
+``clean_1``, against 5% of the period (45 ps). Clock pin slew at TT is at
+most 43.5 ps in the core and 23.4 ps in the tile, against 60 ps.
 
 The balance between the levels is set at SS. At FF the tiles' insertion
 shrinks by another ratio than the core's tree, and hold repair covers the
-difference. Hold at FF is the core's smallest margin, +6.4 ps in sign-off
-inside the fire arbiter and +2.5 ps in flat timing from a tile into it, and
-both are limited by clock skew (Gayal-NSC design review, Review of the
-signed-off layouts).
+difference. Hold at FF is the core's smallest margin, +2.7 ps in
+``core_signoff_10``, from ``spike_out_ready`` into ``spike_out/count[1]`` in
+sign-off and in flat timing alike. It is limited by clock skew, since in
+sign-off the port register's late clock arrives 73.1 ps after the
+reference register's early one.
 
 Resets and bring-up
 -------------------
@@ -290,7 +289,7 @@ same sequence of ticks, because delivery ticks are numbered modulo 64 and
 compared with the core's own tick number.
 
 A processed tick takes at most 300 cycles from its slot read to its last
-sweep update (295 in the bench's workload run in ``core_signoff_6``), and a
+sweep update (295 in the bench's workload run in ``core_signoff_10``), and a
 waiting table access can hold back the next slot read by up to 8 cycles. A
 ``tick_in`` that arrives while a tick is still pending skips the pending
 tick, which is counted in ``SKIP_TICKS``. The tick number keeps following
@@ -345,7 +344,7 @@ latch. Chains 0 to 15 run on ``core_clk``, and tile *t* carries chains
 2\ *t* and 2\ *t* + 1 with the core's own ``core_clk`` registers before
 and after it. Chain 16 runs on ``fab_clk`` through the AHB slave. The
 figures below are from ``make check-scan`` on the final netlists of
-``core_signoff_6`` and ``tile_route_4``, which shifts a random pattern
+``core_signoff_10`` and ``clean_1``, which shifts a random pattern
 through every chain. Some stages take their flop's inverted output, and
 on a chain marked inverted ``scan_out`` shows the complement of what was
 shifted in.
@@ -356,13 +355,13 @@ Chain  Clock         Through     Flops   Output
 0      ``core_clk``  tile 0      1,825   inverted
 1      ``core_clk``  tile 0      1,823   inverted
 2      ``core_clk``  tile 1      1,824   true
-3      ``core_clk``  tile 1      1,822   true
-4      ``core_clk``  tile 2      1,824   true
+3      ``core_clk``  tile 1      1,823   inverted
+4      ``core_clk``  tile 2      1,823   inverted
 5      ``core_clk``  tile 2      1,823   inverted
-6      ``core_clk``  tile 3      1,823   inverted
+6      ``core_clk``  tile 3      1,824   true
 7      ``core_clk``  tile 3      1,823   inverted
-8      ``core_clk``  tile 4      1,824   true
-9      ``core_clk``  tile 4      1,822   true
+8      ``core_clk``  tile 4      1,823   inverted
+9      ``core_clk``  tile 4      1,823   inverted
 10     ``core_clk``  tile 5      1,824   true
 11     ``core_clk``  tile 5      1,823   inverted
 12     ``core_clk``  tile 6      1,823   inverted
@@ -373,7 +372,7 @@ Chain  Clock         Through     Flops   Output
 =====  ============  ==========  ======  ==========
 
 Inside each tile, chain 0 holds 1,657 flops with an inverted output and
-chain 1 holds 1,656 with a true one (``tile_route_4``).
+chain 1 holds 1,656 with a true one (``clean_1``).
 
 The scan inputs lie beside the south spine, ``scan_out[16]`` below them,
 and ``scan_out[15:0]`` beside the north spine, where the chains end after
@@ -408,40 +407,40 @@ The IR budget is 3% at 1.25 times full-load power, from the bumps to the
 cells, and the drop in the package up to the bumps is outside it. We give
 the tile 0.6% and the core 1.8% at the workload's own power.
 
-=====  ==================  ===================  ========  ========
-Level  Run                 Full-load power      VDD drop  VSS drop
-=====  ==================  ===================  ========  ========
-tile   ``tile_route_4``    6.03 mW              0.450%    0.418%
-core   ``core_signoff_6``  99.3 mW, tiles in    1.26%     1.49%
-=====  ==================  ===================  ========  ========
+=====  ===================  ===================  ========  ========
+Level  Run                  Full-load power      VDD drop  VSS drop
+=====  ===================  ===================  ========  ========
+tile   ``clean_1``          6.02 mW              0.457%    0.420%
+core   ``core_signoff_10``  99.4 mW, tiles in    1.26%     1.49%
+=====  ===================  ===================  ========  ========
 
 Power
 -----
 
 Sign-off prices power at TT over the fully loaded ticks of the bench's
-workload run (81,589 to 84,969 ns). The core's 99.3 mW in
-``core_signoff_6`` is made up as follows:
+workload run (81,589 to 84,969 ns). The core's 99.4 mW in
+``core_signoff_10`` is made up as follows:
 
 ==================  ========  ===========================================================
 Part                Power     Basis
 ==================  ========  ===========================================================
-eight tiles         48.2 mW   6.03 mW each, the tile's own sign-off (``tile_route_4``)
+eight tiles         48.2 mW   6.02 mW each, the tile's own sign-off (``clean_1``)
 six SRAM macros     46.4 mW   30.4 mW from their Liberty models and the specification's
                               16 mW, a fixed estimate
-core's own cells    4.6 mW    sign-off at TT
+core's own cells    4.8 mW    sign-off at TT
 ==================  ========  ===========================================================
 
 Core power at idle and at 10% load takes each tile's power from the
-tile's own run of the same window (``make signoff-load``). On the tile of
-record the tile draws 0.236 mW at idle and 1.30 mW at 10% load, and on
+tile's own run of the same window (``make signoff-load``). On ``clean_1``
+the tile draws 0.236 mW at idle and 1.30 mW at 10% load, and on
 ``core_signoff_10`` the core draws 51.3 mW at idle and 60.2 mW at 10% load
-with its tiles and SRAMs (``runs/power_table_10.rst``).
+with its tiles and SRAMs (``make power-table``).
 
 The power targets are judged on standard cells alone. ``make
-check-power-ratio`` on ``core_signoff_6`` prices the gate-level netlists of
+check-power-ratio`` on ``core_signoff_10`` prices the gate-level netlists of
 the core and the eight tiles at TT over the bench's three windows and
-gives 54.72 mW at full load, 13.42 mW at 10% load (24.5%) and 4.82 mW at
-idle (8.8%).
+gives 54.92 mW at full load, 13.62 mW at 10% load (24.8%) and 5.02 mW at
+idle (9.1%).
 
 Figures on the SRAM models
 --------------------------
@@ -452,16 +451,16 @@ rest on it:
 
 - Timing. The SDCs of both modes derate the SRAM cells by 10% early and
   late at every corner in place of the missing corners, so every path to or
-  from an SRAM pin is an estimate. In ``core_signoff_6`` the worst of them
-  are +89.3 ps of setup at SS from a scheduler macro's read data, +91.1 ps
-  of setup at SS into a scheduler macro's write data, and +7.4 ps of hold
-  at FF into the crossbar's write data (``wd_in[255]``), next to the core's
-  worst hold of +6.4 ps.
+  from an SRAM pin is an estimate. In ``core_signoff_10`` the worst of them
+  are +83.3 ps of setup at SS from a scheduler macro's read data, +79.9 ps
+  of setup at SS into the target table macro's address, and +12.3 ps of
+  hold at FF into a scheduler macro's read enable (``ren_in``), next to the
+  core's worst hold of +2.7 ps.
 - Power. Each macro counts with the power of its Liberty model (30.4 mW for
   the six at TT, which hardly changes between windows) plus the
   specification's 9 mW for the crossbar, 1.5 mW for each scheduler macro
   and 1 mW for the target table. This fixed 46.4 mW is part of every core power figure and of the
-  core's drop in ``core_signoff_6``.
+  core's drop in ``core_signoff_10``.
 
 The standard-cell shares of the power targets leave the macros out and do
 not rest on the models.
@@ -469,18 +468,25 @@ not rest on the models.
 Open at hand-off
 ----------------
 
-- Slew into the tiles. Sign-off reads each tile through its view, and the
-  views of ``tile_route_4`` had no slew limit on their inputs, so neither
-  the core's repair nor sign-off saw the nets into the tiles. Read as
-  gates, ``core_signoff_6`` has 97 pins inside the tiles over 320 ps at SS,
-  the worst at 791.5 ps on the input buffer behind ``g_tile[0]``
-  ``south_data[12]``. The views now carry the limit, and this stays open
-  until the next core layout. Until then ``make check-flat-timing`` fails
-  on ``core_signoff_6`` for these pins.
-- Hold at FF. The core holds with +6.4 ps in sign-off and +2.5 ps in flat
-  timing, both limited by clock skew (see Clocks).
-- Power at idle and 10% load. The core's figures with each tile's own
-  window have not been run on ``core_signoff_6``.
-- ``make signoff`` has not run as one invocation from a clean checkout.
-  The signed-off layouts come from an empty ``build/`` at ``f99850c``,
-  built in several ``make`` runs over two sessions.
+- Port register balance. The tree stage balances the port registers in
+  its placement estimate and at SS only. The ECO mends the registers that
+  routing makes late and leaves the early ones, of which none is more than
+  23.0 ps early in ``core_signoff_10``.
+- Slew at the output ports. The core's SDC sets no slew limit on its
+  output ports. Flat timing holds them to 320 ps, and none is over in
+  ``core_signoff_10``.
+- Hold at SS out of the tiles. The slow views time hold on paths launched
+  inside a tile from the late clock-to-output arrival, 18.9 to 37.8 ps
+  after the early one in ``clean_1`` (see Hand-off views). Sign-off's hold
+  at SS is therefore optimistic on paths out of the tiles, and flat timing
+  is the check of them.
+- Scan simulation time. The core's scan shift simulation takes about 48
+  minutes on ``core_signoff_10``.
+- A surviving mutant. The core mutant that holds ``update_valid`` at 1 in
+  tile 0 survives the core's draw (mutant 99 in ``core_signoff_10``),
+  because all it changes is when the tile's root clock gate opens, which
+  the core's ports do not show. The tile's own bench catches it.
+- The ECO's first setup figure. The ECO's first round prints a setup
+  figure far below the real one beside ``STA-1010`` (-812.7 ps in
+  ``core_signoff_10``), and the next step reads the database at the real
+  figure. The cause has not been found.

@@ -11,19 +11,16 @@ design has full scan and clock gating.
 
 ![Core floorplan, run core_signoff_10: eight tiles in one row, the target SRAM in the north spine, the crossbar and four scheduler SRAMs in the south spine, channels hatched, port pins in red](runs/core_floorplan_10.png)
 
-The newest layouts are the tile of the clean run at `33802ca`, built again
-from an empty `build/` figure for figure in `core_signoff_8` (SIGNOFF PASS),
-and the core of `core_signoff_10`. That core is the routing of
-`core_signoff_9` (stages of `59e8cdd`, which later commits leave as they
-were) taken through the ECO stage of `005d493`, which balances the port
-registers on the extracted wires and repeats its routing round until
-nothing is over sign-off's limits. Its whole sign-off run ends SIGNOFF
-PASS, with nothing pending, and flat timing across both levels agrees
-with it at every corner. From an empty `build/`, both levels reached the
-core's sign-off result in about three hours on this machine
-(`runs/core_signoff_8.rst`), and the ECO stage now takes about 75 minutes
-where it took 40, so a clean `make signoff` should fit the specification's
-five hours. It has not been run as one invocation.
+Release 1.0 is commit `f695d9a`. One `make signoff` from a clean checkout
+of it, with an empty `build/`, built both levels to GDS and their hand-off
+views, ran sign-off on both levels and every own check, and ended with
+SIGNOFF PASS at both levels and every own check passing, in 3 hours 56
+minutes on this machine's 15 cores (run record `release_1`). Its final
+databases are the same, byte for byte, as those of the tile of `clean_1`
+and the core of `core_signoff_10`, and its GDS files differ from theirs
+only in their date fields, so the figures below, which name those runs,
+are the release's. Sign-off's release bars (`signoff run --release`) pass
+at both levels.
 
 The RTL is frozen at commit `962b602`, with four later changes: two for the
 RTL comparison that leave the function as it was, one that opens the
@@ -35,10 +32,12 @@ RTL freeze).
 
 ## Targets and results
 
-The tile's figures are those of the clean run at `33802ca`, which
-`core_signoff_8` built again figure for figure. The core's are those of
-`core_signoff_10` (`runs/core_signoff_10.rst`), whose sign-off ran at
-`0964986`. Later commits change only comments, records and documents.
+The tile's figures are those of the clean run at `33802ca` (`clean_1`),
+which `core_signoff_8` built again figure for figure. The core's are those
+of `core_signoff_10`, whose sign-off ran at `0964986`. The release run
+`release_1` at `f695d9a` built both databases again, byte for byte, and
+its sign-off and own checks gave the same figures. Commits after
+`f695d9a` change only documents and run records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -129,6 +128,9 @@ Closed:
   late one, which took the largest offset from 49.4 to 35.4 ps. It then
   routes again until nothing is over sign-off's limits, which closed the
   last slew pin behind a BUFx2 that a flavour swap could not mend.
+- Release 1.0: one `make signoff` from a clean checkout of `f695d9a`
+  (run `release_1`), SIGNOFF PASS at both levels and every own check
+  passing, with the release bars passing at both levels.
 - Own checks that pass on the newest pair: flat timing, the SLVT share,
   clock gating, macro enables, the clock levels, the power ratios, the
   four-state reset simulation, the core floorplan, and scan shift through
@@ -150,14 +152,10 @@ Open:
   the early one (Gayal-NSC integration notes, Views). Sign-off's hold figure at SS
   is therefore optimistic on paths out of the tiles, and flat timing is the
   check of them.
-- The core's scan simulation takes 48 minutes when it runs alone. With its
-  earlier one-hour time-out it timed out once on `core_signoff_10` beside
-  the sign-off runs, and passed when run again alone. The time-out is now
-  two hours; the simulation is still slow.
-- `make signoff` has not run as one invocation from a clean checkout on a
-  layout that passes. The core of record was made by restarting the ECO
-  stage on the routing of `core_signoff_9`, whose earlier stages have the
-  same inputs at the newest commit.
+- The core's scan simulation is slow: 48 minutes alone, and 51 minutes
+  beside the sign-off runs in `release_1`, where it was the last job to
+  end. Its time-out is two hours, since with the earlier one hour it timed
+  out once on `core_signoff_10` beside the sign-off runs.
 - The core mutant that holds `update_valid` at 1 in tile 0 (100 in
   `core_signoff_7`, 99 in `core_signoff_9` and `core_signoff_10`) survives
   the core's draw. The tile's bench catches the same change in a patched
@@ -167,7 +165,6 @@ Open:
   (runs 9 and 10) after its setup swaps, beside `STA-1010` (no common period
   between the two clocks), while the next step read the database it wrote
   at +3.9 and +43.6 ps. The cause was not found.
-- Release 1.0 is not named, since it rests on a clean run that passes.
 
 
 ## Tools
