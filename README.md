@@ -186,7 +186,7 @@ beside them, the tile's flow through global placement with the flow's own checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies), `scripts/check_floorplan.py` and `signoff run --early` on
 both levels, and the four-state reset simulation. It passed in about 8 minutes
-from a clean clone of `4840a9a` with an empty HOME on this machine's 15 cores,
+from a clean clone of `5ba1a60` with an empty HOME on this machine's 15 cores,
 and in about 14 minutes from `0964986` beside a layout run.
 
 Everything else runs outside CI:
